@@ -1,0 +1,381 @@
+Daylesford-ISQ specification
+============================
+
+Daylesford-ISQ is the integer issue scheduler of one big core. It takes up to
+four renamed micro-ops a cycle from rename on the west edge, holds them in four
+issue queues, reads their operands from a 16-entry register cache in flip-flops
+or from a four-bank main register file, and issues up to four ops a cycle with
+their operands to the ALUs on the east edge. Results come back from the east on
+four writeback ports. The block is one flat level, ``isq``, on ASAP7 with the
+metal stack cut to M1 to M7, clocked at 850 MHz (1176 ps).
+
+The ports and registers are listed in the *Daylesford-ISQ interface*, which also
+gives the outcome wherever two requests meet on one address or resource. This
+document gives the behaviour behind them, the pipeline, and the floorplan.
+
+Terms
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Term
+     - Meaning
+   * - tag
+     - An 8-bit physical register number. Bits 7:6 name its bank, bits 5:0
+       its word in that bank.
+   * - port *p*
+     - Issue port *p* (0 to 3). Port *p* owns queue *p*, bank *p* and
+       writeback port ``wb_p``.
+   * - one-cycle op
+     - An op with ``dst_valid`` = 1 and ``long`` = 0. Its result returns on
+       ``wb_p`` exactly one cycle after it issues.
+   * - long op
+     - An op with ``long`` = 1. Its result returns when the execution cluster
+       chooses, announced five cycles ahead by ``wb_reserve``.
+   * - group
+     - The up to four lanes offered on the dispatch link in one cycle.
+   * - selected
+     - Chosen by its port's pick in stage S. A selected op is either issued
+       three cycles later or cancelled in stage R.
+
+Normal operation
+----------------
+
+A group is transferred in a cycle in which ``disp_ready`` is 1 and at least one
+``disp_valid`` bit is 1. Lanes whose ``disp_valid`` bit is 0 carry nothing.
+Every op of the group is bound to one port, written into a free entry of that
+port's queue, and waits there until its sources are available. Each port picks
+at most one op a cycle, reads its operands and issues it on its own ``iss_``
+lane. An op that needs no wait leaves five cycles after it was transferred.
+
+Pipeline
+--------
+
+Stages are named by the cycle in which their logic runs. An op transferred on
+the west pins in cycle *T* passes the stages below in the cycles given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Stage
+     - Cycle
+     - Work
+   * - D0
+     - *T*
+     - West pins are captured in the dispatch registers at the end of the
+       cycle.
+   * - D1
+     - *T* + 1
+     - Steering, entry allocation, status-table and cache-tag lookup of both
+       sources, compare with the select and kill history and with this
+       cycle's select, kill and W1 broadcasts. The entry flops and both payload
+       macros of the port are written at the end of the cycle.
+   * - S
+     - *T* + 2 (earliest)
+     - Pick, destination tag broadcast, wakeup compare in all four queues, and
+       the bank-read grant, in one cycle.
+   * - R
+     - S + 1
+     - Read the selected entry, drive payload and bank read addresses, read
+       the cached sources and the writeback registers, decide cancellation,
+       free the entry.
+   * - X
+     - S + 2
+     - Payload and bank data arrive from the macros. Operand multiplexers load
+       the output registers.
+   * - E
+     - S + 3
+     - The output registers drive the east pins. This is the issue cycle.
+
+Writebacks take two stages. W0 captures the ``wb_`` pins at the end of the cycle
+in which they are driven. W1, the next cycle, writes the bank macro and the
+register cache at the end of the cycle, sets the status bit, and broadcasts the
+tag, its cache slot and any freed cache slot to the queues and to D1.
+
+Steering
+--------
+
+An op with a destination goes to port ``dst_tag[7:6]``. Rename guarantees at
+most one such op for each port in a group. An op without a destination goes to
+a port that no other lane of the group uses. The lanes are taken in lane order,
+lane 0 first, and each such op takes, among the ports not yet used by the
+group:
+
+* the lowest-numbered port, when the steering mode is *lane order*, or
+* the port whose queue holds the fewest valid entries at the start of the D1
+  cycle, the lower port number on a tie, when the steering mode is *lowest
+  occupancy*. Occupancy is not updated within a group.
+
+A group never holds more than four ops, so a port is always free.
+
+Configuration packets
+---------------------
+
+A lane with ``disp_kind`` = 1 carries a configuration packet. Its register
+number is ``payload[3:0]`` and its value ``payload[19:4]`` of that lane. The
+packet writes the setting register at the end of its D1 cycle, and the setting
+governs every decision made from the next cycle on. A packet uses no queue
+entry and is not issued. Rename sends a packet in a group of its own. If a group
+holds several packets, they are applied in lane order, so a higher lane wins on
+the same register. Micro-op lanes in a group with a packet are dispatched as
+usual and are steered by the settings that held before the packet. The
+registers and their reset values are listed in the interface document.
+
+Status table
+------------
+
+The status table holds one ready bit for each of the 256 registers. A bit is
+set at the end of W1 of a writeback of that register, and cleared at the end of
+D1 of an op that names it as its destination. When both happen in one cycle,
+the clear wins. Reset sets every bit, so that a register that rename maps at
+reset reads as ready (its value is undefined until it is first written).
+
+Sources and wakeup
+------------------
+
+Each source of a queue entry holds its tag, a *ready* bit, a *cached* bit with
+a 4-bit cache slot, and an age count *A* (1 to 5) that tells where its value is
+found when the op is selected. The wake port of a source is ``tag[7:6]``, the
+port on which its producer issues.
+
+A one-cycle op broadcasts its destination tag when it is selected. Every
+waiting source with that tag, in every queue, becomes ready with *A* = 1 in the
+next cycle. *A* then counts up by one a cycle and stops at 5. A long op
+broadcasts nothing when it is selected.
+
+A W1 broadcast makes every source of that tag ready with *A* = 5, and sets its
+cached bit and slot if the result was put into the cache in that cycle. A W1
+broadcast that frees a cache slot (eviction or invalidation) clears the cached
+bit of every source that holds that slot, unless the same broadcast puts the
+source's own tag into the cache, which wins.
+
+When the op is selected, the age count of each source decides its operand
+path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - *A* at select
+     - Operand path
+   * - 1
+     - ALU bypass: ``iss_srcN_fwd`` = 1, producer issued one cycle earlier
+   * - 2
+     - ALU bypass: ``iss_srcN_fwd`` = 1, producer issued two cycles earlier
+   * - 3
+     - W0 register of the wake port, read in stage X
+   * - 4
+     - W0 register of the wake port, read in stage R and held
+   * - 5, cached
+     - Register cache slot, read in stage R
+   * - 5, not cached
+     - Main file bank ``tag[7:6]``, address ``tag[5:0]``, read in stage R
+
+A source with *A* = 5 that is not cached needs a bank read. An op may be
+selected only when each used source is ready. An unused source reads as zero
+with ``fwd`` = 0.
+
+Dispatch-time lookup
+~~~~~~~~~~~~~~~~~~~~
+
+D1 finds the state of each incoming source from, in this order:
+
+#. This cycle's W1 broadcast of its tag: ready, *A* = 5, cached if inserted in
+   this cycle.
+#. This cycle's select broadcast of its tag: ready, *A* = 1.
+#. The select history of the last four cycles. A select of its tag *k* cycles
+   ago (1 to 4) that was not killed gives ready with *A* = *k* + 1; the most
+   recent such select counts. A select made *k* cycles ago is killed by a kill
+   of the same tag *k* - 1 cycles ago, or in this cycle for *k* = 1.
+#. The status table: a set bit gives ready with *A* = 5.
+
+Otherwise the source waits. A source found ready with *A* = 5 is cached if the
+cache holds its tag at the start of the cycle and that slot is not freed by
+this cycle's W1, or if this cycle's W1 puts it into the cache. A source found
+ready with *A* below 5 is not cached. An unused source is written as ready.
+
+Pick
+----
+
+Each port chooses from the entries of its own queue that are valid, not
+selected, past their replay hold-off, and whose used sources are all ready.
+While the registered ``wb_reserve[p]`` bit is 1, port *p* also leaves out every
+one-cycle op. Among these candidates the port finds two in parallel, by age:
+
+* the oldest candidate, and
+* the oldest candidate that needs no bank read.
+
+With the *cached first* preference the port takes the second if there is one,
+and otherwise the first, which then needs its bank grant. With the *oldest
+first* preference it takes the first, which needs its bank grant if it reads a
+bank. An op that needs a grant and does not get it is not selected in that
+cycle, and the port selects nothing.
+
+Age-out: under *cached first*, a port counts the cycles in which its oldest
+candidate existed and was not selected. When the count reaches the age-out
+limit, the port picks as under *oldest first* from the next cycle until its
+oldest candidate is selected, and the count restarts. A limit of 0 turns the
+age-out off.
+
+Age is kept in an age matrix of each queue. An entry allocated in a cycle is
+younger than every entry valid in that cycle. Both its row and its column are
+written on allocation.
+
+Bank arbitration
+----------------
+
+Each bank gives one read a cycle. A port's request is the set of banks that its
+chosen op must read in this cycle. A rotating pointer, advanced by one every
+cycle, gives one port the top priority, and the following ports, in port
+order, the next. A port is granted when no port of higher priority requests any
+bank in its set, and when no bank in its set is reserved for another port. An
+op whose two uncached sources name different banks needs both grants in the
+same cycle.
+
+Two reads of one bank
+~~~~~~~~~~~~~~~~~~~~~
+
+An op whose two sources both need a bank read in the same bank, with different
+tags, reads them in two cycles. In the first cycle it requests the bank as
+usual. Once granted, it reads source 0, broadcasts nothing and is not yet
+selected. Its port then holds it: in every following cycle the bank is reserved
+for the port from a flop, the port picks nothing else, and the op counts as
+selected, reads source 1 and broadcasts its tag. If the registered
+``wb_reserve[p]`` bit is 1 in such a cycle and the op is a one-cycle op, the op
+is not selected in that cycle, and the port keeps the first operand and the
+reservation and tries again in the next cycle. Two sources with the same tag
+need one read.
+
+Cancellation and replay
+-----------------------
+
+An op is cancelled in stage R when
+
+* one of its sources was selected with *A* = 1 and its tag equals a kill
+  broadcast in the previous cycle, or
+* one of its cached sources finds its cache slot invalid or holding another
+  tag.
+
+A cancelled op is not issued. Its entry stays valid and becomes a candidate
+again after the replay hold-off (the setting *replay hold-off*, *H*): an op
+cancelled in cycle *r* can be selected again from cycle *r* + 1 + *H*. A cache
+miss clears that source's cached bit, so the replay reads the bank. A cancelled
+one-cycle op broadcasts a kill of its destination tag in its R cycle. The kill
+clears the ready bit of every source with that tag whose *A* is 1, so that it
+waits for the next select of its producer, and cancels the dependents selected
+in that cycle in their own R stage. Cancellation thus spreads one cycle for
+each level of dependence. An op that is not cancelled frees its entry at the
+end of its R cycle.
+
+Each source can miss in the cache at most once for each dispatch, because only
+D1 and W1 set the cached bit.
+
+Register cache
+--------------
+
+The cache holds 16 entries of valid bit, tag and 64-bit value, and is read in
+stage R through eight ports, two for each issue port, by slot with a tag
+compare. A read in cycle *r* sees the contents at the start of cycle *r*.
+
+At W1, each valid writeback is handled as follows, port 0 first.
+
+* If an entry holds the same tag, it is overwritten in place when the
+  insertion policy takes the result, and invalidated otherwise.
+* Else, if the insertion policy takes the result, it is written to a victim
+  slot: the lowest-numbered invalid entry, or, when every entry is valid, the
+  least recently used entry (*LRU*) or the entry written longest ago (*FIFO*),
+  as the replacement setting says. The four writebacks of one cycle get four
+  different slots.
+
+The insertion policies are *all results*, *none*, and *results with a waiting
+consumer*, which takes a result when a valid queue entry at the start of the
+W1 cycle has a used source with that tag. Under LRU, an entry counts as used
+when it is written and when a stage-R read hits it. The order of the uses of one
+cycle among themselves is free.
+
+Writebacks and long ops
+-----------------------
+
+The execution cluster returns the result of a one-cycle op issued on port *p*
+in cycle *T* on ``wb_p`` in cycle *T* + 1, and forwards it to ops issued in
+cycles *T* + 1 and *T* + 2. A long op's result needs a free writeback slot: the
+cluster drives ``wb_reserve[p]`` in cycle *t* and returns the result on
+``wb_p`` in cycle *t* + 5. The scheduler then issues no one-cycle op on port *p*
+in cycle *t* + 4, so ``wb_p`` is free in *t* + 5. Long ops wake their dependents
+at W1.
+
+Register reuse
+~~~~~~~~~~~~~~
+
+Rename dispatches a register as a destination again only after its previous
+writer has passed W1 and every reader of the previous value has issued. The
+execution cluster drops the results of ops issued before a reset. Under these
+two rules no bank word is read on the edge on which it is written, and a cache
+entry never holds two values of one tag.
+
+Forwarded operands
+------------------
+
+When ``iss_srcN_fwd`` is 1, the cluster must take the operand from its bypass
+network. The low bits of ``iss_srcN_data`` then name the result: bits 1:0 give
+the producer's port, bit 2 is 0 for the result of the op issued one cycle
+earlier on that port and 1 for the op issued two cycles earlier, and bits 63:3
+are zero.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``. It is registered once at
+the boundary, and the registered copy resets the block one cycle after the
+pin. The ``disp_ready`` and ``iss_valid`` flops take their D input through the
+pin, so neither port offers a transfer in any cycle of the internal reset. The
+W0 valid and ``wb_reserve`` flops are cleared through the pin as well, so a
+writeback or reservation in the first cycle after reset is taken.
+
+The minimum reset length is two cycles of ``rst_n`` = 0. A one-cycle pulse
+would let an op that was in stage R in the pulse's cycle reach the east pins
+after the reset. Reset empties every queue and pipeline stage, sets every
+status bit, invalidates the register cache, returns the settings to their
+reset values, and sets the bank arbiter's pointer to port 0. The bank and
+payload macros are not cleared. ``disp_ready`` is 0 in the first cycle in which
+``rst_n`` is 1 again and can be 1 from the second, and a writeback is taken from
+the first.
+
+Valid, ready, cached and age state run on the free clock. Only the static
+fields of an entry (source tags, destination and flags) sit behind the entry's
+clock gate, which opens on allocation, and the age matrix sits behind one
+gate for each queue, which opens on any allocation in that queue.
+
+Clocking and modes
+------------------
+
+The block has one clock, ``clk``, and nothing asynchronous, so it has no clock
+domain crossing. The macros' read and write clocks are both ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``clk`` period
+   * - ``func``
+     - 0
+     - 1176 ps
+   * - ``shift``
+     - 1
+     - 10 ns
+
+The block has full scan in eight chains (``scan_in[i]`` to ``scan_out[i]``),
+inserted after the floorplan. The clock gates take ``scan_en`` as their test
+enable.
+
+Throughput and latency
+----------------------
+
+Peak issue is four ops a cycle, one for each port, with at most four main-file
+operands, one from each bank. An op that is ready when it arrives and meets no
+contention leaves in stage E, five cycles after its transfer. The requirement
+allows six.

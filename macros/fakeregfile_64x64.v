@@ -1,0 +1,29 @@
+// Register file macro fakeregfile_64x64, simulation model
+
+module fakeregfile_64x64 (
+  output reg [63:0] rdata_out,
+  input      [5:0] raddr_in,
+  input               ren_in,
+  input               rclk,
+  input      [5:0] waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in,
+  input               wen_in,
+  input               wclk
+);
+
+  reg [63:0] mem [0:63];
+
+  // read on the rising edge; a write on the same edge is seen from the next read
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+  // write the bits that the mask selects
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+endmodule
