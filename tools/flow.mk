@@ -1,0 +1,43 @@
+# Tool invocations for the isq build
+
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+VIEWER := openroad
+
+ROUTER_BATCH = $(ROUTER) -threads $(THREADS) -no_splash -exit
+
+# Synthesize the RTL into $@ with tools/synth.tcl
+define run_synthesis
+	@mkdir -p $(@D)
+	@echo "synthesis: $(words $(RTL)) source files, log in $(@D)/synth.log"
+	@SYNTH_TOP=$(TOP) SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(@D) SYNTH_THREADS=$(THREADS) \
+	    SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
+	    $(SYNTHESIS) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@mv -f $@.new $@
+	@grep -E '^(synth:|cells |registers |area |worst slack|total negative)' $(@D)/synth.log
+endef
+
+# Run a script in the router: $(1) script, $(2) log
+define run_script
+	@mkdir -p $(dir $(2))
+	@$(ROUTER_BATCH) $(1) > $(2) 2>&1 || { grep -v '^read \|ODB-0227' $(2) | tail -30; exit 1; }
+	@grep -E '^(flow|stack|check):' $(2) || true
+endef
+
+# Run one layout stage in the router: $(1) stage, $(2) input netlist or database
+define run_stage
+	@mkdir -p $(FLOW)/logs
+	@echo "stage $(1) from $(2)"
+	@FLOW_STAGE=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$@ $(ROUTER_BATCH) flow/$(1).tcl > $(FLOW)/logs/$(1).log 2>&1 \
+	    || { grep -v '^read \|ODB-0227' $(FLOW)/logs/$(1).log | tail -30; exit 1; }
+	@grep '^flow:' $(FLOW)/logs/$(1).log
+endef
+
+# Draw a DEF into a PNG, with a congestion picture beside it: $(1) DEF, $(2) PNG
+define run_picture
+	@mkdir -p $(dir $(2))
+	@PICTURE_DEF=$(1) PICTURE_PNG=$(2) QT_QPA_PLATFORM=offscreen \
+	    $(VIEWER) -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(basename $(2)).log 2>&1 \
+	    || { tail -20 $(basename $(2)).log; exit 1; }
+	@echo "picture: $(2)"
+endef
