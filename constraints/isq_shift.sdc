@@ -1,0 +1,32 @@
+# isq scan shift mode
+
+# Shift clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Derate the register-file macros by 10%, since their Liberty views are
+# typical only and hold no slow or fast corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_32x46}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_32x46}]
+
+# Hold scan_en high, because this mode only shifts the chains.
+set_case_analysis 1 [get_ports scan_en]
+
+# Ports
+source constraints/isq_interface.sdc
+
+# Scan chain ends
+# In shift the chain ends run through the chip's test wrapper to the tester,
+# which is slow and far away. Each end gets 4 ns of the 10 ns period outside, and
+# the 2 ns left between them covers the first and last flop of each chain.
+set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
