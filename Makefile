@@ -1,0 +1,145 @@
+# isq build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOP := isq
+BUILD := build
+THREADS := 8
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Sources
+RTL := $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/isq_func.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+
+# Build products
+KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+export STACK_LEF := $(BUILD)/stack/isq_tech.lef
+NETLIST := $(BUILD)/synth/isq_synth.v
+FLOW := $(BUILD)/flow
+FLOW_SOURCES := flow/common.tcl flow/settings.tcl flow/tracks.tcl $(SDC_FILES)
+
+include tools/flow.mk
+
+# Project checks of the layout, netlist, scan and reset
+FLOORPLAN_DEF := $(FLOW)/grid.def
+TECH_LEF := $(STACK_LEF)
+include scripts/checks/checks.mk
+include tools/checks.mk
+
+.PHONY: stack synth floorplan place place-report flow-ci check-floorplan \
+        check-stack-selftest check-floorplan-selftest early clean-flow
+
+# Rewrite a stamp only when the checksums of its inputs change, so that the
+# targets behind it follow content rather than dates.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+.PHONY: FORCE
+FORCE:
+
+# Reduced metal stack
+stack: $(STACK_LEF)
+
+$(BUILD)/stack/inputs.sum: scripts/make_stack.tcl $(KIT_TECH_LEF) FORCE
+	$(stamp)
+
+$(STACK_LEF): export STACK_SOURCE := $(KIT_TECH_LEF)
+$(STACK_LEF): $(BUILD)/stack/inputs.sum
+	$(call run_script,scripts/make_stack.tcl,$(BUILD)/stack/stack.log)
+
+# Make the stack check fail on each broken stack in tests/cases/stack
+check-stack-selftest: $(STACK_LEF)
+	$(if $(wildcard tests/cases/stack/*.lef),,$(error no broken stacks in tests/cases/stack))
+	@for lef in $(sort $(wildcard tests/cases/stack/*.lef)); do \
+	    echo "stack self-test: $$lef must be refused"; \
+	    if STACK_CHECK_ONLY=1 STACK_LEF=$$lef $(ROUTER_BATCH) scripts/make_stack.tcl > $(BUILD)/stack/selftest.log 2>&1; then \
+	        echo "stack self-test: FAIL, $$lef was accepted"; exit 1; \
+	    fi; \
+	    grep '^stack: FAIL' $(BUILD)/stack/selftest.log || { echo "stack self-test: FAIL, no verdict for $$lef"; exit 1; }; \
+	done
+	@echo "stack self-test: PASS"
+
+# Synthesis
+synth: $(NETLIST)
+
+$(BUILD)/synth/inputs.sum: tools/synth.tcl $(RTL) $(SDC_FILES) FORCE
+	$(if $(RTL),,$(error no RTL in rtl/))
+	$(stamp)
+
+$(NETLIST): $(BUILD)/synth/inputs.sum
+	$(run_synthesis)
+
+# Layout stages, each restarting from the database of the stage before
+define stage
+$(FLOW)/$(1).sum: flow/$(1).tcl $(FLOW_SOURCES) $(2) FORCE
+	$$(stamp)
+
+$(FLOW)/$(1).odb: $(FLOW)/$(1).sum
+	$$(call run_stage,$(1),$(firstword $(2)))
+endef
+
+$(eval $(call stage,floorplan,$(NETLIST) $(STACK_LEF)))
+$(eval $(call stage,macros,$(FLOW)/floorplan.odb))
+$(eval $(call stage,pins,$(FLOW)/macros.odb))
+$(eval $(call stage,taps,$(FLOW)/pins.odb))
+$(eval $(call stage,grid,$(FLOW)/taps.odb))
+$(eval $(call stage,scan_swap,$(FLOW)/grid.odb))
+$(eval $(call stage,first_place,$(FLOW)/scan_swap.odb))
+$(eval $(call stage,scan_stitch,$(FLOW)/first_place.odb))
+$(eval $(call stage,global_place,$(FLOW)/scan_stitch.odb))
+$(eval $(call stage,place,$(FLOW)/global_place.odb))
+
+floorplan: $(FLOW)/grid.odb
+place: $(FLOW)/place.odb
+
+# Timing, congestion and a picture of the placed design
+place-report: $(FLOW)/place_report.done $(FLOW)/isq_placed.png
+
+$(FLOW)/place_report.sum: flow/report.tcl $(FLOW_SOURCES) $(FLOW)/place.odb FORCE
+	$(stamp)
+
+$(FLOW)/place_report.done: $(FLOW)/place_report.sum
+	$(call run_stage,report,$(FLOW)/place.odb)
+	@touch $@
+
+$(FLOW)/picture.sum: flow/picture.tcl flow/common.tcl flow/settings.tcl $(FLOW)/place.odb FORCE
+	$(stamp)
+
+$(FLOW)/isq_placed.png: $(FLOW)/picture.sum
+	$(call run_picture,$(FLOW)/place.def,$@)
+
+# Floorplan and scan check on the placed design
+CHECK_STAGE ?= global_place
+
+check-floorplan check-floorplan-selftest: export CHECK_DB := $(FLOW)/$(CHECK_STAGE).odb
+check-floorplan check-floorplan-selftest: export CHECK_NETLIST := $(NETLIST)
+
+check-floorplan: $(FLOW)/$(CHECK_STAGE).odb $(NETLIST)
+	$(call run_script,scripts/check_floorplan.tcl,$(FLOW)/logs/check_floorplan.log)
+
+# Make the check fail on a settings file that misses the targets
+check-floorplan-selftest: $(FLOW)/$(CHECK_STAGE).odb $(NETLIST)
+	@echo "floorplan self-test: tests/cases/floorplan/wrong_settings.tcl must be refused"
+	@if FLOW_SETTINGS=tests/cases/floorplan/wrong_settings.tcl \
+	    $(ROUTER_BATCH) scripts/check_floorplan.tcl > $(FLOW)/logs/check_selftest.log 2>&1; then \
+	    echo "floorplan self-test: FAIL, the wrong settings passed"; exit 1; \
+	fi
+	@grep '^check: FAIL' $(FLOW)/logs/check_selftest.log || { echo "floorplan self-test: FAIL, no verdict"; exit 1; }
+	@echo "floorplan self-test: PASS"
+
+# Flow in CI: through global placement, with its checks
+flow-ci: check-stack-selftest $(FLOW)/global_place.odb check-floorplan check-floorplan-selftest
+
+# Early sign-off on the placed design
+early: $(FLOW)/place.odb
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW)/place.def
+
+clean-flow:
+	rm -rf $(BUILD)/stack $(BUILD)/synth $(FLOW)
