@@ -3,7 +3,7 @@
 module isq_dispatch
   import isq_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 24
+  parameter int QUEUE_DEPTH = 16
 ) (
   input  logic clk,
   input  logic rst_n,
