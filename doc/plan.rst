@@ -183,6 +183,8 @@ Dispatch-time lookup
 
 D1 finds the state of each incoming source from, in this order:
 
+#. An earlier lane of the same group whose destination is the source's tag:
+   the source waits, because its producer has not been selected yet.
 #. This cycle's W1 broadcast of its tag: ready, *A* = 5, cached if inserted in
    this cycle.
 #. This cycle's select broadcast of its tag: ready, *A* = 1.
@@ -192,10 +194,13 @@ D1 finds the state of each incoming source from, in this order:
    of the same tag *k* - 1 cycles ago, or in this cycle for *k* = 1.
 #. The status table: a set bit gives ready with *A* = 5.
 
-Otherwise the source waits. A source found ready with *A* = 5 is cached if the
-cache holds its tag at the start of the cycle and that slot is not freed by
-this cycle's W1, or if this cycle's W1 puts it into the cache. A source found
-ready with *A* below 5 is not cached. An unused source is written as ready.
+Otherwise the source waits. A source found by this cycle's W1 is cached when
+that W1 puts it into the cache. A source found by the status table is cached
+when the cache holds its tag at the start of the cycle and this cycle's W1 does
+not free that slot. A source found in the select history is never cached, even
+with *A* = 5, because its producer's W1 comes in the next cycle and any entry of
+that tag still in the cache holds the register's previous value. An unused
+source is written as ready with *A* = 5 and is never woken.
 
 Pick
 ----
@@ -214,11 +219,13 @@ first* preference it takes the first, which needs its bank grant if it reads a
 bank. An op that needs a grant and does not get it is not selected in that
 cycle, and the port selects nothing.
 
-Age-out: under *cached first*, a port counts the cycles in which its oldest
-candidate existed and was not selected. When the count reaches the age-out
-limit, the port picks as under *oldest first* from the next cycle until its
-oldest candidate is selected, and the count restarts. A limit of 0 turns the
-age-out off.
+Age-out: under *cached first*, a port counts the cycles in which it had a
+candidate and its oldest candidate was not selected. The count stands still
+while the port holds a two-read op. Once the count has reached the age-out
+limit, the port picks as under *oldest first* until its oldest candidate is
+selected (or enters the two-read hold), which clears the count. A limit of 0,
+or the *oldest first* preference, clears the count and turns the age-out
+off.
 
 Age is kept in an age matrix of each queue. An entry allocated in a cycle is
 younger than every entry valid in that cycle. Both its row and its column are
@@ -261,7 +268,8 @@ An op is cancelled in stage R when
 
 A cancelled op is not issued. Its entry stays valid and becomes a candidate
 again after the replay hold-off (the setting *replay hold-off*, *H*): an op
-cancelled in cycle *r* can be selected again from cycle *r* + 1 + *H*. A cache
+cancelled in cycle *r* can be selected again from cycle *r* + 1 + *H*, with
+the *H* that held in cycle *r*. A cache
 miss clears that source's cached bit, so the replay reads the bank. A cancelled
 one-cycle op broadcasts a kill of its destination tag in its R cycle. The kill
 clears the ready bit of every source with that tag whose *A* is 1, so that it
@@ -288,18 +296,28 @@ At W1, each valid writeback is handled as follows, port 0 first.
   slot: the lowest-numbered invalid entry, or, when every entry is valid, the
   least recently used entry (*LRU*) or the entry written longest ago (*FIFO*),
   as the replacement setting says. The four writebacks of one cycle get four
-  different slots.
+  different slots: the *k*-th insertion of the cycle, in port order, takes the
+  *k*-th entry in the order invalid entries by number, then the use order.
+  Only entries that no writeback of the cycle hits are victims, and an entry
+  is invalid for this purpose only if it was invalid at the start of the
+  cycle.
 
 The insertion policies are *all results*, *none*, and *results with a waiting
 consumer*, which takes a result when a valid queue entry at the start of the
-W1 cycle has a used source with that tag. Under LRU, an entry counts as used
-when it is written and when a stage-R read hits it. The order of the uses of one
-cycle among themselves is free.
+W1 cycle has a used source with that tag, whether or not that op is already
+selected or its source already woken.
+
+One use order serves both replacement policies. A write moves an entry to the
+most recent end under either policy, and a stage-R hit does so only under LRU,
+even when the op is cancelled by its other source. Entries used in one cycle
+keep their order among themselves. Changing the policy keeps the order, and
+reset makes lower slots older.
 
 Writebacks and long ops
 -----------------------
 
-The execution cluster returns the result of a one-cycle op issued on port *p*
+The execution cluster returns every result for a register of bank *p* on
+``wb_p``. It returns the result of a one-cycle op issued on port *p*
 in cycle *T* on ``wb_p`` in cycle *T* + 1, and forwards it to ops issued in
 cycles *T* + 1 and *T* + 2. A long op's result needs a free writeback slot: the
 cluster drives ``wb_reserve[p]`` in cycle *t* and returns the result on
@@ -347,7 +365,11 @@ the first.
 Valid, ready, cached and age state run on the free clock. Only the static
 fields of an entry (source tags, destination and flags) sit behind the entry's
 clock gate, which opens on allocation, and the age matrix sits behind one
-gate for each queue, which opens on any allocation in that queue.
+gate for each queue, which opens on any allocation in that queue. Clock gates
+also hold the issue registers of each port (open when the port issues), the
+first-operand register of each port's two-read sequence, and the tag and value
+of each cache entry (open when the entry is written). The data registers behind
+these gates are not reset.
 
 Clocking and modes
 ------------------
