@@ -132,8 +132,9 @@ Handshakes
 Dispatch
   A group is transferred in each cycle in which ``disp_ready`` is 1 and at
   least one ``disp_valid`` bit is 1. ``disp_ready`` comes from a flop. It is 1
-  in cycle *t* + 1 when ``rst_n`` was 1 in cycle *t* and every queue had at
-  least three invalid entries at the start of cycle *t*. Three entries cover the
+  in cycle *t* + 1 if and only if ``rst_n`` was 1 in cycle *t* and every queue
+  had at least three invalid entries at the start of cycle *t*. Each queue has
+  16 entries (``QUEUE_DEPTH``). Three entries cover the
   groups in D1 in cycles *t*, *t* + 1 and *t* + 2. Rename keeps at most one op
   with a destination for each port in a group, sends a configuration packet in
   a group of its own, and follows the reuse rule of the specification.
@@ -141,7 +142,8 @@ Dispatch
 Issue
   ``iss_valid[p]`` = 1 in cycle *T* issues one op on port *p*. There is no
   ready. An op issues exactly once. ``iss_valid`` is 0 from the second cycle
-  of a reset to the first cycle after it, so the only ops that the cluster sees
+  of a reset to the second cycle after it (*r* + 1 to *r* + *L* + 1 in the
+  reset cases below), so the only ops that the cluster sees
   in a reset are those issued in its first cycle, which count as issued before
   the reset.
 

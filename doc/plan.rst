@@ -46,7 +46,7 @@ Normal operation
 A group is transferred in a cycle in which ``disp_ready`` is 1 and at least one
 ``disp_valid`` bit is 1. Lanes whose ``disp_valid`` bit is 0 carry nothing.
 Every op of the group is bound to one port, written into a free entry of that
-port's queue, and waits there until its sources are available. Each port picks
+port's queue of 16 entries (``QUEUE_DEPTH``), and waits there until its sources are available. Each port picks
 at most one op a cycle, reads its operands and issues it on its own ``iss_``
 lane. An op that needs no wait leaves five cycles after it was transferred.
 
@@ -222,8 +222,9 @@ cycle, and the port selects nothing.
 Age-out: under *cached first*, a port counts the cycles in which it had a
 candidate and its oldest candidate was not selected. The count stands still
 while the port holds a two-read op. Once the count has reached the age-out
-limit, the port picks as under *oldest first* until its oldest candidate is
-selected (or enters the two-read hold), which clears the count. A limit of 0,
+limit, the port picks as under *oldest first*. Whenever the oldest candidate
+is selected (or enters the two-read hold), the count is cleared, whether or not
+it had reached the limit. A limit of 0,
 or the *oldest first* preference, clears the count and turns the age-out
 off.
 
@@ -328,8 +329,9 @@ at W1.
 Register reuse
 ~~~~~~~~~~~~~~
 
-Rename dispatches a register as a destination again only after its previous
-writer has passed W1 and every reader of the previous value has issued. The
+Rename dispatches a register as a destination again only when the new op's D1
+cycle comes after the W1 cycle of the previous writer, and after every reader
+of the previous value has issued. The
 execution cluster drops the results of ops issued before a reset. Under these
 two rules no bank word is read on the edge on which it is written, and a cache
 entry never holds two values of one tag.
@@ -357,8 +359,9 @@ The minimum reset length is two cycles of ``rst_n`` = 0. A one-cycle pulse
 would let an op that was in stage R in the pulse's cycle reach the east pins
 after the reset. Reset empties every queue and pipeline stage, sets every
 status bit, invalidates the register cache, returns the settings to their
-reset values, and sets the bank arbiter's pointer to port 0. The bank and
-payload macros are not cleared. ``disp_ready`` is 0 in the first cycle in which
+reset values, and sets the bank arbiter's pointer so that port 0 has the top
+priority in the second cycle with ``rst_n`` = 1, the first cycle after the
+internal reset. The bank and payload macros are not cleared. ``disp_ready`` is 0 in the first cycle in which
 ``rst_n`` is 1 again and can be 1 from the second, and a writeback is taken from
 the first.
 
