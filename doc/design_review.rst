@@ -1,0 +1,162 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had no
+part in it, and a second set of cases was found later by reading the plan and
+the requirements. Each row gives the failing case against the plan as it then
+stood, its severity, the fix now in the specification, and the test or run that
+covers it. Bench runs are named by their plusargs (``+test=NAME``); the case
+names inside a run are the bench's own labels, printed as it runs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A consumer dispatched one to four cycles after its one-cycle producer's
+       select read "not ready" and waited for W1, or never woke.
+     - high
+     - D1 compares each source with this cycle's select, kill and W1
+       broadcasts and a four-cycle select and kill history, and starts the
+       same age count; W1 wakes every waiting source.
+     - ``directed_a`` (dependent_arrival: consumers 1 to 8 cycles after the
+       producer, same-group and long producers, issue cycle and operand
+       checked exactly); ``workload`` continuously
+   * - R2
+     - A two-read op broadcast its tag at the first grant but issued a cycle
+       later, so its dependents took a wrong operand path; the arbiter could
+       take the bank away in the second cycle.
+     - high
+     - The bank is reserved from a flop in the second cycle; the op counts as
+       selected there and broadcasts then, and nothing in the first cycle.
+     - ``directed_a`` (same_bank_pair: a rival for the bank in the second cycle
+       and a one-cycle dependent on another port); pipeline model
+   * - R3
+     - A long op's result could meet a one-cycle return on its writeback port.
+     - high
+     - ``wb_reserve[p]`` in cycle *t* keeps port *p* from issuing a one-cycle
+       op in *t* + 4.
+     - ``directed_b`` (reserve_stream); every run checks that no writeback
+       slot is used twice
+   * - R4
+     - D1 took a source as cached in a slot that W1 chose as victim in the same
+       cycle, and the op replayed without end.
+     - high
+     - D1 snoops W1's victims, insertions and invalidations; a miss in R
+       clears the source's cached bit, so the replay reads the bank.
+     - ``directed_b`` (victim_stream: FIFO with four writebacks a cycle, D1
+       against the freeing W1, a bound on replays); ``config``
+       (replay_holdoffs); message model
+   * - R5
+     - The reuse rule held at once for a value with no readers, so a dead long
+       op's late writeback overwrote a reused tag; long ops across a reset
+       returned on reusable tags.
+     - medium
+     - A register is a destination again only after its previous writer's W1
+       and every reader's issue; results of ops issued before a reset are
+       dropped; a clear at D1 wins over a set at W1.
+     - ``directed_c`` (dead_long_reuse, long_across_reset); the bench's rename
+       model asserts the rule on all traffic
+   * - R6
+     - With the reset registered once, ``disp_ready`` and ``iss_valid`` were
+       still 1 in the internal reset, a writeback in the first cycle after
+       reset was lost, and gated entries kept their valid bits.
+     - medium
+     - ``disp_ready``, ``iss_valid``, W0 valid and ``wb_reserve`` flops are
+       gated by the pin; valid and ready state runs on the free clock; the
+       minimum reset is two cycles.
+     - ``directed_c`` (reset_cases: transfers offered in the cycle before, the
+       first and last cycle of reset and the first after); ``reset`` runs from
+       random start states
+   * - R7
+     - The S stage in strict series came to about 1,190 ps against 1,141 ps.
+     - high
+     - The broadcast tag is chosen before the grant; the compare runs beside
+       the arbiter; bank-request bits in flops; SLVT on the loop within the
+       25% cap.
+     - Placed timing at the slow corner, in runs/
+   * - R8
+     - The kit's LEF continues above M9 with V9 and Pad, and its vias name M8,
+       M9 and Pad.
+     - high
+     - The stack script removes V7, M8, V8, M9, V9 and Pad with every via and
+       via rule that names them, and reads the result back.
+     - ``make check-stack-selftest``; the GDS layer check
+   * - R9
+     - Via stacks from the M1 rails to every M7 strap would block about half of
+       M6.
+     - medium
+     - Rails are tied down under every second M7 strap of each net only; the
+       track-share check counts via-stack metal.
+     - The grid track-share check (M6 9.8%, M7 16.2% in run 01)
+   * - R10
+     - The core sized from the synthesized netlist grew about five points with
+       scan flops, taps and port buffers.
+     - medium
+     - Utilization counts every flop at its scan flop's area, taps, port
+       buffers and macros.
+     - The floorplan check in CI (45.9% in run 01)
+   * - R11
+     - Operand muxes in each port's band made about 640 nets cross each band
+       boundary.
+     - medium
+     - Operand selection for all ports sits beside the cache and banks.
+     - The global-route congestion map (no overflow in run 01)
+   * - R12
+     - The macro Liberty views add about 4.6 mW of clock energy a macro to the
+       requirement's estimates.
+     - medium
+     - The IR analysis rests on 2.0 mW a bank and 1.0 mW a payload macro.
+     - The power and IR report of the sign-off run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An operand marked for the ALU bypass did not say which of eight recent
+       results to take.
+     - high
+     - When ``iss_srcN_fwd`` is 1, bits 2:0 of the data give the producer's
+       port and whether it issued one or two cycles earlier.
+     - ``directed_a`` (bypass codes for every port pair); every run decodes
+       the code and checks the value
+   * - S2
+     - A one-cycle two-read op whose second cycle met a registered reservation
+       was forced to issue into the reserved writeback slot.
+     - high
+     - The op waits in that cycle, keeping its first operand and the bank, and
+       retries.
+     - ``directed_a`` (same_bank_reserve, with one and two reservations)
+   * - S3
+     - Ready bits had no state after reset, so a read of a register that rename
+       maps at reset waited for a writeback that never came.
+     - high
+     - Reset sets every status bit and invalidates the cache; values are
+       undefined until written.
+     - ``directed_c`` (a never-written register read after a mid-traffic reset
+       issues five cycles after transfer)
+   * - S4
+     - Age-matrix rows clocked only at their own allocation left two ops each
+       marked older than the other, and the port stopped.
+     - high
+     - The age matrix sits behind one gate for each queue that opens on any
+       allocation, and allocation writes both the row and the column.
+     - ``directed_b`` (age_order: eight ops woken by one result issue in
+       dispatch order after entries were freed and reallocated)
