@@ -95,6 +95,8 @@ module isq
   tag_t [PORTS-1:0] result_tag;
   data_t [PORTS-1:0] result_data;
   logic [PORTS-1:0] reserve;
+  logic [PORTS-1:0][PORTS-1:0] queue_result_valid;
+  word_t [PORTS-1:0][PORTS-1:0] queue_result_word;
   logic [PORTS-1:0] inserted;
   slot_t [PORTS-1:0] inserted_slot;
   logic [SLOTS-1:0] freed;
@@ -249,6 +251,8 @@ module isq
     .result_tag(result_tag),
     .result_data(result_data),
     .reserve(reserve),
+    .queue_result_valid(queue_result_valid),
+    .queue_result_word(queue_result_word),
     .bank_write_enable(bank_write_enable),
     .bank_write_address(bank_write_address),
     .bank_write_data(bank_write_data)
@@ -281,8 +285,8 @@ module isq
       .select_valid(select_valid),
       .select_tags(select_tag),
       .kill_valid(kill_valid),
-      .result_valid(result_valid),
-      .result_tag(result_tag),
+      .result_valid(queue_result_valid[p]),
+      .result_word(queue_result_word[p]),
       .inserted(inserted),
       .inserted_slot(inserted_slot),
       .freed(freed),

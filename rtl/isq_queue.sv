@@ -36,7 +36,7 @@ module isq_queue
   input  tag_t [PORTS-1:0] select_tags,
   input  logic [PORTS-1:0] kill_valid,
   input  logic [PORTS-1:0] result_valid,
-  input  tag_t [PORTS-1:0] result_tag,
+  input  word_t [PORTS-1:0] result_word,
   input  logic [PORTS-1:0] inserted,
   input  slot_t [PORTS-1:0] inserted_slot,
   input  logic [SLOTS-1:0] freed,
@@ -119,6 +119,18 @@ module isq_queue
   assign alloc_onehot = first_free & {N{alloc}};
   assign alloc_any = |alloc_onehot;
   assign alloc_index = encode(first_free);
+
+  // Decode the wake port of each new source, empty for an unused source
+  // Entries keep the port one-hot, so that the broadcast compares select by a
+  // flop rather than through a decoder on the wakeup path.
+  logic [SOURCES-1:0][PORTS-1:0] alloc_wake;
+
+  always_comb begin
+    for (int n = 0; n < SOURCES; n++) begin
+      alloc_wake[n] = '0;
+      alloc_wake[n][alloc_entry.source[n].tag[7:6]] = alloc_entry.source[n].used;
+    end
+  end
 
   // Expand the age order into a full matrix
   // older_than[i][j] is set when entry j is older than entry i.
@@ -296,8 +308,8 @@ module isq_queue
     logic valid_q;
     logic inflight_q;
     logic [3:0] holdoff_q;
-    logic [SOURCES-1:0] used_q;
-    tag_t [SOURCES-1:0] tag_q;
+    logic [SOURCES-1:0][PORTS-1:0] wake_q;
+    word_t [SOURCES-1:0] word_q;
     age_t [SOURCES-1:0] age_q;
     logic [SOURCES-1:0] cached_q;
     slot_t [SOURCES-1:0] slot_q;
@@ -306,7 +318,8 @@ module isq_queue
     logic dst_valid_q;
     logic long_q;
     logic same_bank_q;
-    logic [SOURCES-1:0][1:0] wake;
+    logic [SOURCES-1:0] used;
+    tag_t [SOURCES-1:0] tag;
     logic [SOURCES-1:0] select_match;
     logic [SOURCES-1:0] w1_match;
     logic [SOURCES-1:0] kill_match;
@@ -315,13 +328,28 @@ module isq_queue
     slot_t [SOURCES-1:0] slot_next;
     logic [SOURCES-1:0] used_next;
 
+    // Rebuild each source's tag from its wake port and word
+    always_comb begin
+      for (int n = 0; n < SOURCES; n++) begin
+        used[n] = |wake_q[n];
+        tag[n] = {wake_q[n][2] || wake_q[n][3], wake_q[n][1] || wake_q[n][3], word_q[n]};
+      end
+    end
+
     // Match each source against the broadcasts of its wake port
     always_comb begin
       for (int n = 0; n < SOURCES; n++) begin
-        wake[n] = tag_q[n][7:6];
-        select_match[n] = used_q[n] && select_valid[wake[n]] && select_tags[wake[n]][5:0] == tag_q[n][5:0];
-        w1_match[n] = used_q[n] && result_valid[wake[n]] && result_tag[wake[n]][5:0] == tag_q[n][5:0];
-        kill_match[n] = used_q[n] && kill_valid[wake[n]] && age_q[n] == AGE_FORWARD_1;
+        word_t select_word;
+        word_t written_word;
+        select_word = '0;
+        written_word = '0;
+        for (int q = 0; q < PORTS; q++) begin
+          select_word = select_word | (wake_q[n][q] ? select_tags[q][5:0] : '0);
+          written_word = written_word | (wake_q[n][q] ? result_word[q] : '0);
+        end
+        select_match[n] = (|(wake_q[n] & select_valid)) && select_word == word_q[n];
+        w1_match[n] = (|(wake_q[n] & result_valid)) && written_word == word_q[n];
+        kill_match[n] = (|(wake_q[n] & kill_valid)) && age_q[n] == AGE_FORWARD_1;
       end
     end
 
@@ -333,15 +361,18 @@ module isq_queue
         logic read_miss;
         freed_hit = freed[slot_q[n]];
         read_miss = in_read[i] && cache_miss[n];
-        used_next[n] = alloc_onehot[i] ? alloc_entry.source[n].used : used_q[n];
+        used_next[n] = alloc_onehot[i] ? alloc_entry.source[n].used : used[n];
         if (alloc_onehot[i]) begin
           age_next[n] = alloc_entry.source[n].age;
           cached_next[n] = alloc_entry.source[n].cached;
           slot_next[n] = alloc_entry.source[n].slot;
         end else if (w1_match[n]) begin
           age_next[n] = AGE_WRITTEN;
-          cached_next[n] = inserted[wake[n]];
-          slot_next[n] = inserted_slot[wake[n]];
+          cached_next[n] = |(wake_q[n] & inserted);
+          slot_next[n] = '0;
+          for (int q = 0; q < PORTS; q++) begin
+            slot_next[n] = slot_next[n] | (wake_q[n][q] ? inserted_slot[q] : '0);
+          end
         end else if (select_match[n]) begin
           age_next[n] = AGE_FORWARD_1;
           cached_next[n] = 1'b0;
@@ -396,8 +427,8 @@ module isq_queue
     );
 
     always_ff @(posedge entry_clk) begin
-      used_q <= {alloc_entry.source[1].used, alloc_entry.source[0].used};
-      tag_q <= {alloc_entry.source[1].tag, alloc_entry.source[0].tag};
+      wake_q <= alloc_wake;
+      word_q <= {alloc_entry.source[1].tag[5:0], alloc_entry.source[0].tag[5:0]};
       dst_tag_q <= alloc_entry.dst_tag;
       dst_valid_q <= alloc_entry.dst_valid;
       long_q <= alloc_entry.long_op;
@@ -417,12 +448,12 @@ module isq_queue
     end
 
     for (genvar n = 0; n < SOURCES; n++) begin : g_source
-      assign src_used[n][i] = used_q[n];
+      assign src_used[n][i] = used[n];
       assign src_ready[n][i] = age_q[n] != AGE_WAITING;
       assign src_cached[n][i] = cached_q[n];
       assign bank_need[n][i] = need_q[n];
       for (genvar b = 0; b < TAG_WIDTH; b++) begin : g_tag_bit
-        assign src_tag[n][b][i] = tag_q[n][b];
+        assign src_tag[n][b][i] = tag[n][b];
       end
       for (genvar b = 0; b < 3; b++) begin : g_age_bit
         assign src_age[n][b][i] = age_q[n][b];
@@ -433,8 +464,8 @@ module isq_queue
     end
 
     for (genvar q = 0; q < PORTS; q++) begin : g_wake_port
-      assign bank_set[q][i] = (need_q[0] && wake[0] == 2'(q)) || (need_q[1] && wake[1] == 2'(q));
-      assign waiting[q][i] = valid_q && ((w1_match[0] && wake[0] == 2'(q)) || (w1_match[1] && wake[1] == 2'(q)));
+      assign bank_set[q][i] = (need_q[0] && wake_q[0][q]) || (need_q[1] && wake_q[1][q]);
+      assign waiting[q][i] = valid_q && ((w1_match[0] && wake_q[0][q]) || (w1_match[1] && wake_q[1][q]));
     end
   end
 
@@ -468,17 +499,30 @@ module isq_queue
   end
 
   // Count valid entries
+  // The count one up and one down are formed from flops, so that the late
+  // cancel in R only chooses between them instead of entering an adder.
+  logic [COUNT_WIDTH-1:0] occupancy_up;
+  logic [COUNT_WIDTH-1:0] occupancy_down;
+  logic leave_any;
+
+  assign occupancy_up = occupancy + COUNT_WIDTH'(1);
+  assign occupancy_down = occupancy - COUNT_WIDTH'(1);
+  assign leave_any = selected_valid && !cancel;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy <= '0;
-    end else begin
-      occupancy <= occupancy + COUNT_WIDTH'(alloc_any) - COUNT_WIDTH'(|leaves);
+    end else if (alloc_any && !leave_any) begin
+      occupancy <= occupancy_up;
+    end else if (leave_any && !alloc_any) begin
+      occupancy <= occupancy_down;
     end
   end
 
   // Check the allocation and pick rules
   assert property (@(posedge clk) disable iff (!rst_n || !rst_n_pin) alloc |-> alloc_any);
   assert property (@(posedge clk) disable iff (!rst_n || !rst_n_pin) $onehot0(chosen));
+  assert property (@(posedge clk) disable iff (!rst_n || !rst_n_pin) selected_valid |-> $onehot(selected_entry));
   assert property (@(posedge clk) disable iff (!rst_n || !rst_n_pin) select_now && reserve |-> !chosen_one_cycle);
 
 endmodule

@@ -19,6 +19,10 @@ module isq_writeback
   output data_t [PORTS-1:0] result_data,
   output logic [PORTS-1:0] reserve,
 
+  // Copies of the W0 valid bits and words, one set for each queue
+  output logic [PORTS-1:0][PORTS-1:0] queue_result_valid,
+  output word_t [PORTS-1:0][PORTS-1:0] queue_result_word,
+
   // Bank writes
   output logic [PORTS-1:0] bank_write_enable,
   output word_t [PORTS-1:0] bank_write_address,
@@ -36,6 +40,19 @@ module isq_writeback
     for (int p = 0; p < PORTS; p++) begin
       result_tag[p] <= wb_tag[p*TAG_WIDTH +: TAG_WIDTH];
       result_data[p] <= wb_data[p*DATA_WIDTH +: DATA_WIDTH];
+    end
+  end
+
+  // Capture a copy for each queue
+  // Every source of a queue compares against these words, so each queue gets
+  // its own flops, which are placed beside it instead of driving all four
+  // queues from the east edge.
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < PORTS; q++) begin
+      queue_result_valid[q] <= wb_valid & {PORTS{rst_n_pin}};
+      for (int p = 0; p < PORTS; p++) begin
+        queue_result_word[q][p] <= wb_tag[p*TAG_WIDTH +: WORD_WIDTH];
+      end
     end
   end
 
