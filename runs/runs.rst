@@ -30,3 +30,43 @@ stage, without taps and macros.
      - not routed
      - 93,746
      - 12,246 (synthesis)
+   * - :doc:`02-depth16`
+     - a3c51d2
+     - detailed placement
+     - -21.0
+     - -199.6
+     - +12.9
+     - 0
+     - not routed
+     - 71,452
+     - not recorded
+   * - :doc:`03-wake-one-hot`
+     - (in 1c6fd59)
+     - detailed placement
+     - -13.0
+     - -16.0
+     - +14.8
+     - 0
+     - not routed
+     - 68,585
+     - not recorded
+   * - :doc:`04-occupancy`
+     - (in 1c6fd59)
+     - detailed placement
+     - -17.9
+     - -67.7
+     - +14.9
+     - 0
+     - not routed
+     - 68,694
+     - not recorded
+   * - :doc:`05-w0-copies`
+     - 1c6fd59
+     - detailed placement
+     - +29.2
+     - 0.0
+     - +14.2
+     - 0
+     - not routed
+     - 67,797
+     - not recorded
