@@ -41,8 +41,8 @@ set gates [get_cells -hierarchical *.u_icg]
 puts "synth: [llength $gates] clock gates kept"
 if {[llength $gates]} { set_dont_touch $gates }
 
-# Synthesize
-synthesize -effort high
+# Synthesize, keeping the inner stages as hints for eqcheck
+synthesize -effort high -stages $report_dir/stages
 report_results
 
 # Count the SLVT cells, which may be at most a quarter of all cells
