@@ -708,6 +708,319 @@ class isq_bench;
     end
   endtask
 
+  // Read each register from two ports in one group
+  // An uncached read makes the two ops meet on one bank, so one of them issues a cycle late.
+  task probe_registers(string what, int tags [$], bit cached);
+    isq_op first [$];
+    isq_op second [$];
+    foreach (tags[i]) begin
+      isq_op one;
+      isq_op two;
+      one = make(-1, tags[i]);
+      two = make(-1, tags[i]);
+      send_now(one, two);
+      first.push_back(one);
+      second.push_back(two);
+      idle(2);
+    end
+    drain();
+    foreach (first[i])
+      expect_pair($sformatf("%s, register %02h", what, tags[i]), first[i], second[i],
+                  first[i].transfer_cycle + 5, first[i].transfer_cycle + (cached ? 5 : 6));
+  endtask
+
+  // Give registers new values once their readers have issued
+  task rewrite_registers(int tags [$]);
+    int start;
+    bit all_free;
+    foreach (tags[i])
+      rename.retire(tags[i]);
+    start = cycle;
+    do begin
+      all_free = 1;
+      foreach (tags[i]) begin
+        if (!rename.free_reg[tags[i]])
+          all_free = 0;
+      end
+      if (!all_free)
+        tick();
+    end while (!all_free && cycle - start < 100);
+    if (!all_free)
+      model.stimulus_error("registers to rewrite not free after 100 cycles");
+    foreach (tags[i])
+      write_register(tags[i], -1);
+    while (!cluster.idle())
+      tick();
+    idle(2);
+  endtask
+
+  // Park ops behind a late long op, then run a one-cycle chain and its readers through the rest of each queue
+  // With a hold-off of 0 or more, the head's cached source is evicted between its select and stage R, so the
+  // head replays and kills the ops woken behind it. Two more readers of the head in each queue, one on each
+  // source, are passed over in the kill cycle, so the kill must clear their sources.
+  task chain_round(int home, bit [3:0] readers, int parked, int holdoff);
+    bit [3:0] queues;
+    int tags [16];
+    int start;
+    int head_writeback;
+    int evictor;
+    isq_op parking;
+    isq_op head_producer;
+    isq_op links [$];
+    if (holdoff >= 0)
+      $display("deep: chain on port %0d, readers on ports %b, %0d parked ops a queue, head replays with hold-off %0d",
+               home, readers, parked, holdoff);
+    else
+      $display("deep: chain on port %0d, readers on ports %b, %0d parked ops a queue", home, readers, parked);
+    queues = readers;
+    queues[home] = 1'b1;
+    if (holdoff >= 0) begin
+      configure(4, holdoff);
+      fill_cache(tags);
+    end
+
+    // Send the long ops first, so that they leave their queues before the rest arrives
+    parking = null;
+    head_producer = make((home + 1) % 4, -1, -1, 1'b1);
+    head_producer.reserve_delay = 20;
+    head_producer.expected_extra = 0;
+    start = cycle;
+    if (parked > 0) begin
+      parking = make((home + 2) % 4, -1, -1, 1'b1);
+      parking.reserve_delay = 90;
+      parking.expected_extra = 0;
+      send_now(head_producer, parking);
+    end else begin
+      send_now(head_producer);
+    end
+    head_writeback = start + 5 + head_producer.reserve_delay + 5;
+
+    // Evict the head's cached source in the cycle in which the head is selected
+    evictor = -1;
+    if (holdoff >= 0) begin
+      evictor = rename.find_free(home);
+      write_register(evictor, head_writeback + 1);
+    end
+
+    // Park ops in every queue of the round
+    for (int i = 0; i < parked; i++) begin
+      isq_op lanes [4];
+      for (int q = 0; q < 4; q++) begin
+        lanes[q] = null;
+        if (queues[q]) begin
+          lanes[q] = make(q, int'(parking.dst_tag));
+          lanes[q].expected_extra = i;
+        end
+      end
+      send(lanes[0], lanes[1], lanes[2], lanes[3]);
+    end
+
+    // Send each link with its readers behind it in the group
+    for (int j = 0; j < (holdoff >= 0 ? 14 : 16) - parked; j++) begin
+      isq_op lanes [4];
+      isq_op link;
+      int first;
+      int second;
+      int lane;
+      first = j == 0 ? int'(head_producer.dst_tag) : int'(links[j - 1].dst_tag);
+      second = j >= 2 ? int'(links[j - 2].dst_tag) : (j == 0 && holdoff >= 0 ? tags[1] : -1);
+      link = make(home, first, second);
+      link.expected_extra = 0;
+      if (holdoff >= 0 && j == 0)
+        link.expected_extra = 2 + holdoff;
+      if (holdoff >= 0 && j == 1)
+        link.expected_extra = 2;
+      links.push_back(link);
+      for (int k = 0; k < 4; k++)
+        lanes[k] = null;
+      lanes[0] = link;
+      lane = 1;
+      for (int q = 0; q < 4; q++) begin
+        if (readers[q]) begin
+          isq_op reader;
+          if (j == 0)
+            reader = make(q, int'(link.dst_tag));
+          else if (j % 2 == 0)
+            reader = make(q, int'(link.dst_tag), int'(links[j - 1].dst_tag));
+          else
+            reader = make(q, int'(links[j - 1].dst_tag), int'(link.dst_tag));
+          reader.expected_extra = 0;
+          lanes[lane] = reader;
+          lane++;
+        end
+      end
+      send(lanes[0], lanes[1], lanes[2], lanes[3]);
+
+      // Send the extra readers of the head, with the cached long result as their other source
+      // They issue one a cycle behind the first reader, so the second link waits two cycles.
+      if (holdoff >= 0 && j == 0) begin
+        for (int n = 0; n < 2; n++) begin
+          for (int q = 0; q < 4; q++) begin
+            lanes[q] = null;
+            if (queues[q]) begin
+              if (n == 0)
+                lanes[q] = make(q, int'(link.dst_tag), int'(head_producer.dst_tag));
+              else
+                lanes[q] = make(q, int'(head_producer.dst_tag), int'(link.dst_tag));
+              lanes[q].expected_extra = readers[q] ? n + 1 : n;
+            end
+          end
+          send(lanes[0], lanes[1], lanes[2], lanes[3]);
+        end
+      end
+    end
+    end_scenario();
+    expect_cycle("chain head producer", head_producer, start + 5);
+    if (head_producer.writeback_cycle != head_writeback)
+      model.fail($sformatf("long op %0d written back in cycle %0d, planned %0d", head_producer.id, head_producer.writeback_cycle, head_writeback));
+    if (holdoff >= 0) begin
+      release_tags(tags);
+      rename.retire(evictor);
+      configure(4, 2);
+    end
+  endtask
+
+  // Evict each reader's cached source between its select and stage R, so that every entry of the queue replays
+  // The hold-off is 15, so that the first tries of all readers end before the first replay.
+  task replay_round(int home, bit parked);
+    int tags [16];
+    int written [$];
+    int start;
+    int wake_writeback;
+    isq_op parking;
+    isq_op filler;
+    isq_op producer;
+    $display("deep: replays from every entry of queue %0d, %0d parked op", home, parked);
+    configure(3, parked ? 1 : 0);
+    configure(4, 15);
+    fill_cache(tags);
+
+    // Hold the lowest entry with an op that waits past the round
+    if (parked) begin
+      parking = make((home + 2) % 4, -1, -1, 1'b1);
+      parking.reserve_delay = 80;
+      parking.expected_extra = 0;
+      filler = make(home, int'(parking.dst_tag));
+      filler.expected_extra = 0;
+      send_now(parking, filler);
+    end
+
+    // Send fifteen long readers of one result, each also reading its own cached register
+    producer = make((home + 1) % 4, -1, -1, 1'b1);
+    producer.reserve_delay = 8;
+    producer.expected_extra = 0;
+    start = cycle;
+    wake_writeback = start + 5 + producer.reserve_delay + 5;
+    for (int k = 1; k < 16; k++) begin
+      isq_op reader;
+      if (k % 2 == 1)
+        reader = make(home, int'(producer.dst_tag), tags[k], 1'b1);
+      else
+        reader = make(home, tags[k], int'(producer.dst_tag), 1'b1);
+      reader.reserve_delay = 10;
+      reader.expected_extra = 16 + k;
+      if (k == 1)
+        send_now(producer, reader);
+      else
+        send_now(reader);
+    end
+
+    // Evict one reader's register a cycle, from the cycle in which the first reader is selected
+    for (int k = 1; k < 16; k++) begin
+      int tag;
+      tag = rename.find_free(k % 4);
+      write_register(tag, wake_writeback + k);
+      written.push_back(tag);
+    end
+    end_scenario();
+    release_tags(tags);
+    foreach (written[i])
+      rename.retire(written[i]);
+    configure(4, 2);
+    configure(3, 0);
+  endtask
+
+  // Stop the age-out count in cycles without a candidate and in a two-read hold
+  // Reservations leave the port without a one-cycle candidate. With a two-read op, the one reserved cycle
+  // makes it the oldest candidate, so it enters its hold, which clears the count.
+  task ageout_pauses(int home, bit two_read);
+    int start;
+    int woken;
+    int pause;
+    isq_op producer;
+    isq_op old_op;
+    isq_op pair_op;
+    pause = two_read ? 1 : 3;
+    if (two_read)
+      $display("deep: age-out on port %0d across a two-read hold", home);
+    else
+      $display("deep: age-out on port %0d across cycles without a candidate", home);
+    if (two_read)
+      configure(2, 1);
+    producer = make((home + 1) % 4, -1, -1, 1'b1);
+    producer.reserve_delay = 6;
+    producer.expected_extra = 0;
+    start = cycle;
+    woken = start + 5 + producer.reserve_delay + 5 + 2;
+    send_now(producer);
+
+    // Reserve from cycle woken + 1, so that the port has no one-cycle candidate from cycle woken + 2
+    for (int i = 0; i < pause; i++) begin
+      isq_op blocker;
+      blocker = make(home, -1, -1, 1'b1);
+      blocker.reserve_delay = woken + 1 - (start + 6);
+      blocker.expected_extra = 0;
+      send_now(blocker);
+    end
+    old_op = make(home, old_register((home + 2) % 4, 2 + home), int'(producer.dst_tag));
+    send_now(old_op);
+    pair_op = null;
+    if (two_read) begin
+      pair_op = make(home, int'(producer.dst_tag), old_register((home + 1) % 4, 6 + home), 1'b1);
+      pair_op.reserve_delay = 25;
+      send_now(pair_op);
+    end
+    for (int step = 0; step < 30; step++) begin
+      isq_op younger;
+      younger = make(home);
+      send_now(younger);
+      rename.retire(int'(younger.dst_tag));
+    end
+    drain();
+
+    // Pick the old op once the count reaches the limit of 8, which the pause delays and the hold clears
+    if (two_read) begin
+      expect_cycle("two-read op in a reserved cycle", pair_op, woken + 3 + 3);
+      expect_cycle("age-out after a two-read hold", old_op, woken + 4 + 8 + 3);
+      configure(2, 0);
+    end else begin
+      expect_cycle("age-out across cycles without a candidate", old_op, woken + 8 + pause + 3);
+    end
+    end_scenario();
+  endtask
+
+  // Run chains, replays and age-out pauses through full queues
+  // The kill rounds park one more op each time, so that the kills reach every entry of every queue.
+  task deep_queues();
+    for (int home = 0; home < 4; home++) begin
+      bit [3:0] others;
+      others = 4'b1111 & ~(4'b0001 << home);
+      chain_round(home, others, 0, -1);
+      chain_round(home, 4'b0001 << ((home + 1) % 4), 13, -1);
+      chain_round(home, 4'b0001 << ((home + 2) % 4), 8, -1);
+      for (int parked = 0; parked <= 12; parked++)
+        chain_round(home, others, parked, (3 * parked + home) % 16);
+    end
+    for (int home = 0; home < 4; home++) begin
+      replay_round(home, 1'b0);
+      replay_round(home, 1'b1);
+    end
+    for (int home = 0; home < 4; home++) begin
+      ageout_pauses(home, 1'b0);
+      ageout_pauses(home, 1'b1);
+    end
+  endtask
+
   task test_directed_b();
     reset_dut(initial_reset_length);
     preload_words(0, 31);
@@ -715,6 +1028,7 @@ class isq_bench;
     reserve_stream();
     victim_stream();
     age_order();
+    deep_queues();
   endtask
 
   // Reuse a register after a dead long write
@@ -1186,6 +1500,229 @@ class isq_bench;
     end_scenario();
   endtask
 
+  // Fill every cache slot under insertion policy "all", then invalidate every slot by writes under policy "none"
+  task invalidate_slots();
+    int tags [16];
+    int listed [$];
+    $display("cache: fill every slot, then invalidate every slot");
+    configure(2, 0);
+    fill_cache(tags);
+    foreach (tags[i])
+      listed.push_back(tags[i]);
+    probe_registers("cached under policy all", listed, 1'b1);
+    configure(2, 1);
+    rewrite_registers(listed);
+    probe_registers("read from the bank after an invalidating write", listed, 1'b0);
+    release_tags(tags);
+  endtask
+
+  // Take a result for a consumer that waits for its other source, and none for a consumer already gone
+  task waiting_woken();
+    isq_op partner;
+    isq_op producer;
+    isq_op consumer;
+    isq_op quick;
+    isq_op follower;
+    int taken [$];
+    int skipped [$];
+    $display("cache: waiting consumers woken before the writeback");
+    configure(2, 2);
+    partner = make(1, -1, -1, 1'b1);
+    partner.reserve_delay = 8;
+    partner.expected_extra = 0;
+    producer = make(2);
+    producer.expected_extra = 0;
+    consumer = make(3, int'(producer.dst_tag), int'(partner.dst_tag));
+    consumer.expected_extra = 0;
+    send_now(partner, producer, consumer);
+    quick = make(2);
+    quick.expected_extra = 0;
+    follower = make(0, int'(quick.dst_tag));
+    follower.expected_extra = 0;
+    send_now(quick, follower);
+    drain();
+    taken.push_back(int'(producer.dst_tag));
+    taken.push_back(int'(partner.dst_tag));
+    skipped.push_back(int'(quick.dst_tag));
+    probe_registers("taken for a waiting consumer", taken, 1'b1);
+    probe_registers("not taken after its consumer issued", skipped, 1'b0);
+
+    // Invalidate both entries, so that the cache is empty again
+    configure(2, 1);
+    rewrite_registers(taken);
+    end_scenario();
+  endtask
+
+  // Wake sixteen consumers in one queue by long results under insertion policy "waiting consumer"
+  // The producers issue first, on every port in turn. The cache is empty at the start, so the k-th result
+  // to return takes slot k. The consumers are long ops, so that reservations of the producers on their
+  // own port cannot delay them.
+  task waiting_round(int home, int order [16], output int results [$]);
+    isq_op producers [16];
+    isq_op consumers [$];
+    int unconsumed [$];
+    $display("cache: sixteen waiting consumers on port %0d, the first one reading slot %0d", home, order[0]);
+    results.delete();
+    configure(2, 2);
+    for (int i = 0; i < 16; i++) begin
+      producers[i] = make((home + i) % 4, -1, -1, 1'b1);
+      producers[i].reserve_delay = 20 + order[i] - i / 4;
+      producers[i].expected_extra = 0;
+      results.push_back(int'(producers[i].dst_tag));
+    end
+    for (int g = 0; g < 4; g++)
+      send_now(producers[4 * g], producers[4 * g + 1], producers[4 * g + 2], producers[4 * g + 3]);
+    for (int i = 0; i < 16; i++) begin
+      isq_op consumer;
+      consumer = make(home, results[i], results[i], 1'b1);
+      consumer.reserve_delay = 20;
+      consumer.expected_extra = 0;
+      send_now(consumer);
+      consumers.push_back(consumer);
+    end
+    drain();
+    for (int i = 0; i < 16; i += 5)
+      unconsumed.push_back(int'(consumers[i].dst_tag));
+    probe_registers("taken for a waiting consumer", results, 1'b1);
+    probe_registers("not taken without a consumer", unconsumed, 1'b0);
+  endtask
+
+  // Fill every queue with ops that wait for one long result, and return results that nothing reads
+  task parked_queues(int wake_port);
+    isq_op producer;
+    isq_op first_parked [4];
+    int unread [$];
+    int parked_results [$];
+    int taken [$];
+    $display("cache: every queue full of ops waiting on port %0d, unread results on every port", wake_port);
+    configure(2, 2);
+    producer = make(wake_port, -1, -1, 1'b1);
+    producer.reserve_delay = 40;
+    producer.expected_extra = 0;
+    send_now(producer);
+    for (int i = 0; i < 16; i++) begin
+      isq_op lanes [4];
+      for (int q = 0; q < 4; q++) begin
+        lanes[q] = make(q, int'(producer.dst_tag));
+        lanes[q].expected_extra = i;
+        if (i == 0)
+          first_parked[q] = lanes[q];
+      end
+      send(lanes[0], lanes[1], lanes[2], lanes[3]);
+    end
+
+    // Return two unread results on every port while the queues are full
+    for (int k = 0; k < 8; k++) begin
+      int tag;
+      tag = rename.find_free(k % 4);
+      write_register(tag, -1);
+      unread.push_back(tag);
+    end
+    drain();
+    if (rename.written_cycle[unread[7]] >= producer.writeback_cycle)
+      model.stimulus_error("unread results returned after the parked ops woke");
+    for (int q = 0; q < 4; q++)
+      parked_results.push_back(int'(first_parked[q].dst_tag));
+    taken.push_back(int'(producer.dst_tag));
+    probe_registers("unread result beside full queues", unread, 1'b0);
+    probe_registers("parked op result beside waiting ops", parked_results, 1'b0);
+    probe_registers("taken for sixty-four waiting consumers", taken, 1'b1);
+    end_scenario();
+    foreach (unread[i])
+      rename.retire(unread[i]);
+  endtask
+
+  // Reinsert an invalidated tag in the cycle of another insertion from a lower port
+  // The lower port takes slot 0, the lowest invalid slot, although slot 0 last held the other tag. Slot 1 was
+  // written before slot 0, and the two keep that order, so after fourteen more writes the next write evicts
+  // the reinserted tag from slot 1. The cache must be empty at the start.
+  task stale_reinsert(int stale_port);
+    int stale_tag;
+    int first;
+    int last;
+    int at;
+    int fills [$];
+    int kept [$];
+    int evicted [$];
+    $display("cache: reinsert an invalidated tag on port %0d beside a new insertion", stale_port);
+    configure(2, 0);
+    stale_tag = rename.find_free(stale_port);
+    write_register(stale_tag, -1);
+    while (!cluster.idle())
+      tick();
+    idle(2);
+    evicted.push_back(stale_tag);
+    configure(2, 1);
+    rewrite_registers(evicted);
+
+    // Write both tags in one cycle, then fill the other slots
+    configure(2, 0);
+    first = rename.find_free(stale_port - 1);
+    at = cycle + 2;
+    write_register(first, at);
+    write_register(stale_tag, at);
+    for (int k = 0; k < 14; k++) begin
+      int tag;
+      tag = rename.find_free(k % 4);
+      write_register(tag, at + 1 + k);
+      fills.push_back(tag);
+    end
+    last = rename.find_free(3);
+    write_register(last, at + 15);
+    while (!cluster.idle())
+      tick();
+    idle(2);
+    kept.push_back(first);
+    kept.push_back(fills[0]);
+    kept.push_back(last);
+    probe_registers("kept beside a reinsertion", kept, 1'b1);
+    probe_registers("reinserted tag evicted first", evicted, 1'b0);
+
+    // Empty the cache for the next step
+    kept.delete();
+    kept.push_back(first);
+    kept.push_back(last);
+    foreach (fills[i])
+      kept.push_back(fills[i]);
+    configure(2, 1);
+    rewrite_registers(kept);
+    end_scenario();
+    rename.retire(stale_tag);
+    foreach (kept[i])
+      rename.retire(kept[i]);
+  endtask
+
+  // Check slot invalidation and the insertion policy "waiting consumer"
+  task cache_slots();
+    invalidate_slots();
+    waiting_woken();
+
+    // Empty the cache after each round, so that the next one fills the slots in return order
+    for (int round = 0; round < 8; round++) begin
+      int home;
+      int order [16];
+      int results [$];
+      home = round % 4;
+      for (int i = 0; i < 16; i++) begin
+        order[i] = (7 * i + 5 * home) % 16;
+        if (round >= 4)
+          order[i] = 15 - order[i];
+      end
+      configure(3, round % 2);
+      waiting_round(home, order, results);
+      configure(2, 1);
+      rewrite_registers(results);
+      probe_registers("read from the bank after an invalidating write", results, 1'b0);
+      end_scenario();
+    end
+    configure(3, 0);
+    for (int port = 1; port < 4; port++)
+      stale_reinsert(port);
+    for (int port = 0; port < 4; port++)
+      parked_queues(port);
+    configure(2, 0);
+  endtask
+
   task test_config();
     reset_dut(initial_reset_length);
     preload_words(0, 31);
@@ -1198,6 +1735,7 @@ class isq_bench;
     replay_holdoffs();
     ageout_limits();
     packet_rules();
+    cache_slots();
 
     // Change settings under random traffic
     $display("config: random traffic with packets");
