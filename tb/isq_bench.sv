@@ -582,6 +582,148 @@ class isq_bench;
     end
   endtask
 
+  // Write a fresh register, check that the cache holds it, and free it again
+  // The register is then renamed with the old value still in the cache.
+  task cache_old_value(int bank, output int tag);
+    isq_op writer;
+    int tags [$];
+    writer = make(bank);
+    writer.expected_extra = 0;
+    send_now(writer);
+    tag = int'(writer.dst_tag);
+    while (writer.writeback_cycle < 0 && cycle < cycle_limit)
+      tick();
+    idle(2);
+    tags.push_back(tag);
+    probe_registers("old value cached", tags, 1'b1);
+    rename.retire(tag);
+    while (!rename.free_reg[tag] && cycle < cycle_limit)
+      tick();
+  endtask
+
+  // Send dependents in the producer's group while the cache holds the old value
+  task stale_group_dependents();
+    $display("directed: dependents in the producer's group with the old value cached");
+    for (int bank = 0; bank < 4; bank++) begin
+      isq_op producer;
+      isq_op consumers [3];
+      int tag;
+      cache_old_value(bank, tag);
+      producer = make_writing(tag);
+      producer.expected_extra = 0;
+      consumers[0] = make((bank + 1) % 4, tag);
+      consumers[1] = make((bank + 2) % 4, old_register((bank + 2) % 4, 6), tag);
+      consumers[2] = make((bank + 3) % 4, tag, tag);
+      foreach (consumers[i])
+        consumers[i].expected_extra = 0;
+      send_now(producer, consumers[0], consumers[1], consumers[2]);
+      end_scenario();
+      foreach (consumers[i])
+        expect_cycle("dependent in the producer's group", consumers[i], producer.issue_cycle + 1);
+    end
+  endtask
+
+  // Send a reader at each distance from its producer while the cache holds the old value
+  // A reader transferred five cycles after the producer finds the select in the history with A = 5, one
+  // cycle before the producer's W1, so it must read the bank and never the old cache entry.
+  task stale_history_dependents();
+    $display("directed: dependents after the producer's select with the old value cached");
+    for (int policy = 0; policy < 3; policy++) begin
+      for (int distance = 1; distance <= 7; distance++) begin
+        isq_op producer;
+        isq_op reader;
+        int bank;
+        int port;
+        int tag;
+        int start;
+        int expected;
+        bank = (policy + distance) % 4;
+        port = (bank + distance) % 4;
+        cache_old_value(bank, tag);
+        configure(2, policy);
+        producer = make_writing(tag);
+        producer.expected_extra = 0;
+        start = cycle;
+        send_now(producer);
+        idle(distance - 1);
+        if (distance % 2 == 1)
+          reader = make(port, -1, tag);
+        else
+          reader = make(port, tag);
+        reader.expected_extra = 0;
+        send_now(reader);
+        end_scenario();
+        expect_cycle("producer of a cached register", producer, start + 5);
+        expected = start + distance + 5 > producer.issue_cycle + 1 ? start + distance + 5 : producer.issue_cycle + 1;
+        expect_cycle($sformatf("reader %0d cycles after its producer, insertion policy %0d", distance, policy), reader, expected);
+        configure(2, 0);
+      end
+    end
+  endtask
+
+  // Stream two-read ops on one bank from one port against a single read of that bank from another port
+  // A port refused by a reservation takes the pointer in the next cycle, and a hold without wb_reserve
+  // lasts one cycle. The single read can lose once to a first read of the stream and once to the hold
+  // after it, so it issues at most two cycles after its earliest cycle, and the stream loses one cycle.
+  task starvation_round(int streamer, int victim, int bank, int parity);
+    isq_op single;
+    isq_op stream [$];
+    int earliest;
+    int late_gaps;
+    $display("directed: port %0d streams two-read ops on bank %0d against one read from port %0d, start parity %0d",
+             streamer, bank, victim, parity);
+
+    // Start on a chosen cycle parity, because the pointer period is even
+    while (cycle % 2 != parity)
+      tick();
+    for (int i = 0; i < 6; i++) begin
+      stream.push_back(make(streamer, old_register(bank, 2), old_register(bank, 3)));
+      send_now(stream[$]);
+      rename.retire(int'(stream[$].dst_tag));
+    end
+    single = make(victim, old_register(bank, 4));
+    stream.push_back(make(streamer, old_register(bank, 2), old_register(bank, 3)));
+    send(single, stream[$]);
+    rename.retire(int'(stream[$].dst_tag));
+    earliest = single.transfer_cycle + 5;
+
+    // Keep the streamer's queue full for a hundred cycles past the single read's earliest issue
+    while (cycle < earliest + 100) begin
+      stream.push_back(make(streamer, old_register(bank, 2), old_register(bank, 3)));
+      send(stream[$]);
+      rename.retire(int'(stream[$].dst_tag));
+    end
+    end_scenario();
+
+    if (single.issue_cycle < 0 || single.issue_cycle > earliest + 2)
+      model.fail($sformatf("op %0d on port %0d issues in cycle %0d behind the stream on port %0d, bound %0d",
+                           single.id, victim, single.issue_cycle, streamer, earliest + 2));
+    if (stream[$].issue_cycle < earliest + 100)
+      model.stimulus_error($sformatf("stream on port %0d ends in cycle %0d, before cycle %0d", streamer, stream[$].issue_cycle, earliest + 100));
+    late_gaps = 0;
+    for (int i = 1; i < stream.size(); i++) begin
+      int gap;
+      gap = stream[i].issue_cycle - stream[i - 1].issue_cycle;
+      if (gap == 3)
+        late_gaps++;
+      else if (gap != 2)
+        model.fail($sformatf("two-read ops %0d and %0d on port %0d issue %0d cycles apart", stream[i - 1].id, stream[i].id, streamer, gap));
+    end
+    if (late_gaps != 1)
+      model.fail($sformatf("stream on port %0d loses %0d cycles to the read from port %0d, expected 1", streamer, late_gaps, victim));
+  endtask
+
+  // Stream behind each port and ahead of it
+  // Only a streamer one port below the single read could starve it under a pointer that advances every cycle,
+  // and then only from one start parity, so both parities run.
+  task bank_starvation();
+    for (int port = 0; port < 4; port++) begin
+      starvation_round(port, (port + 1) % 4, (port + 1) % 4, 0);
+      starvation_round(port, (port + 1) % 4, (port + 1) % 4, 1);
+      starvation_round((port + 1) % 4, port, (port + 3) % 4, port % 2);
+    end
+  endtask
+
   task test_directed_a();
     reset_dut(initial_reset_length);
     preload_words(0, 31);
@@ -590,6 +732,9 @@ class isq_bench;
     dependent_arrival();
     same_bank_pair();
     same_bank_reserve();
+    stale_group_dependents();
+    stale_history_dependents();
+    bank_starvation();
   endtask
 
   // Stream one-cycle ops against reservations
