@@ -160,3 +160,43 @@ Second review
        allocation, and allocation writes both the row and the column.
      - ``directed_b`` (age_order: eight ops woken by one result issue in
        dispatch order after entries were freed and reallocated)
+
+Protocol models
+---------------
+
+The Murphi models (``make model``) were run on the specification before the
+queue, cache and operand RTL was final. Each counterexample is a row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A dependent in the same dispatch group as its producer found the
+       register's status bit still set and took the old value from the
+       cache.
+     - high
+     - A source that names the destination of an earlier lane of its group
+       waits for its producer's select.
+     - Both models; ``directed_a`` (same-group dependent with a stale cache
+       entry)
+   * - M2
+     - A port that kept starting two-read ops on one bank reserved it in every
+       cycle in which another port had the top priority, and starved that
+       port.
+     - high
+     - A port refused by another port's reservation takes the top priority in
+       the next cycle.
+     - Pipeline model; ``directed_b`` (two-read streams against a reader of
+       the same bank, for each pair of ports)
+   * - M3
+     - A consumer dispatched four cycles after its producer's select was
+       written as cached on the register's previous value.
+     - medium
+     - A source found in the select history is never cached.
+     - Pipeline model; ``directed_a`` (history hit with a stale cache entry)

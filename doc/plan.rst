@@ -236,9 +236,14 @@ Bank arbitration
 ----------------
 
 Each bank gives one read a cycle. A port's request is the set of banks that its
-chosen op must read in this cycle. A rotating pointer, advanced by one every
-cycle, gives one port the top priority, and the following ports, in port
-order, the next. A port is granted when no port of higher priority requests any
+chosen op must read in this cycle. A rotating pointer gives one port the top
+priority, and the following ports, in port order, the next. The pointer
+advances by one every cycle, except after a cycle in which a port's request was
+refused because a bank in its set was reserved for another port: the pointer
+then moves to that port (the lowest-numbered one, if several were refused so).
+Without this exception a port that keeps starting two-read ops on one bank
+could hold that bank in every cycle in which another port would have the top
+priority, and starve it. A port is granted when no port of higher priority requests any
 bank in its set, and when no bank in its set is reserved for another port. An
 op whose two uncached sources name different banks needs both grants in the
 same cycle.
@@ -404,3 +409,129 @@ Peak issue is four ops a cycle, one for each port, with at most four main-file
 operands, one from each bank. An op that is ready when it arrives and meets no
 contention leaves in stage E, five cycles after its transfer. The requirement
 allows six.
+
+Floorplan
+---------
+
+The die is a rectangle 1.5 times as tall as wide. Its size follows from the
+synthesized netlist, counted as the utilization target counts it: every flop
+at its scan flop's area, the taps, a buffer on each port and the twelve macros.
+With ``QUEUE_DEPTH`` = 16 that gives 8,627 um2 of cells (8,529 flops at scan
+area), 126 um2 of port buffers and 1,754 um2 of macros. At 46% the core is
+123.282 x 187.110 um inside a die of 127.602 x 191.430 um, with a margin of
+2.16 um, the M7 strap offset.
+
+The data flows from west to east, and the floorplan follows it.
+
+* Dispatch registers, steering and the status table lie along the west edge.
+  The dispatch pins run from lane 0 at the north end to lane 3 at the south
+  end, on M4.
+* The four queues and the bank arbiter form a compact group in the middle of
+  the die, so that the select and W1 broadcasts stay short.
+* The payload macros stand in a column at 64% of the core width, two per port,
+  with their pins (all on the west edge, M4) facing the queues that write and
+  read them (orientation R0).
+* The bank macros stand in a second column just east of them, bank *p* level
+  with port *p*, mirrored (MY) so that their pins face east, towards the
+  writeback registers, the register cache and the operand selection.
+* The register cache and the operand selection for all four ports sit between
+  the bank column and the east edge, at mid-height, so that each port's band of
+  east pins receives only its own operand pair and payload.
+* The east edge holds one band for each port, port 0 at the north end, with its
+  writeback pins beside its issue pins, on M4.
+* ``clk``, ``rst_n`` and the scan ports are on the south edge, with ``clk`` and
+  ``rst_n`` near the middle, on M5.
+
+The block uses M1 to M7. Signals route on M2 to M7, the clock on M4 to M7.
+Every macro has a halo of 1.728 um left and right and 1.08 um above and below.
+Taps (``TAPCELL_ASAP7_75t_R``) stand every 25 um in each row.
+
+Power grid
+----------
+
+The grid is built from the M1 rails, M6 horizontal straps and M7 vertical
+straps. The block's supply pins are the M7 straps, where the chip grid
+arrives from above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch of each net (um)
+     - Share of the layer's tracks
+   * - M7
+     - 0.544
+     - 8.64 (VDD and VSS alternate every 4.32 um)
+     - 16.6%
+   * - M6
+     - 0.288
+     - 8.64
+     - 9.8%
+   * - M5 (tie straps)
+     - 0.12
+     - 17.28
+     - not limited
+
+The M1 rails run parallel to M6, so they can reach M7 only through via stacks,
+and each stack blocks M2 to M6 where it stands. Each net is therefore tied down
+to the rails at every second of its M7 straps only (every 17.28 um), through an
+M5 strap under that M7 strap, and the M6 straps cross these M5 straps. The bus
+channels lie between the tied straps. The M6 to M7 vias use a cut pitch of
+0.078 um, which the kit's via spacing needs. The macros' M4 supply pins are
+joined by M5 straps (0.12 um every 2.16 um) to the grid above them. The shares
+above count strap and via-stack metal alike and must stay at or below 30%.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The IR analysis uses the power of the workload run, with each bank macro at
+2.0 mW and each payload macro at 1.0 mW, the requirement's estimates. The
+macros' Liberty views also charge about 4.6 mW of clock energy a macro, which
+is not part of those estimates, so the analysis reads a copy of the views
+without it, made at build time. The grid is fed at both ends of every M7 strap,
+where the chip grid's vias land. The limit is 3% of the supply on each rail,
+and it is the whole budget of this block, which has one level.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Clock period
+     - 1176 ps
+     - 850 MHz rounded down to a whole picosecond
+   * - Setup budget of a register path
+     - 1141 ps
+     - period less 35 ps of uncertainty, with 5% derates on cells and wires
+       and 10% on the macros
+   * - Dispatch inputs
+     - 646 ps inside
+     - 530 ps outside, counted from the mean clock arrival; each input goes
+       straight into a register
+   * - Writeback inputs
+     - 536 ps inside
+     - 640 ps outside; each input goes straight into a register
+   * - Issue outputs, ``disp_ready``
+     - 706 ps and 646 ps inside
+     - 470 ps and 530 ps outside; each output comes straight from a register
+   * - Dispatch to issue
+     - 5 cycles
+     - D0, D1, S, R, X, then E; the requirement allows 6
+   * - Pins
+     - 489 west, 1,224 east, 19 south
+     - the port table
+   * - Hold margin
+     - 10 ps
+     - uncertainty; the macros' inputs need about 50 ps of hold, which the
+       repair meets with buffers beside their pins
+
+The S loop (pick, broadcast, wakeup compare and grant) must close in one cycle.
+In the placed design at the slow corner its paths had 91.8 ps of slack, and the
+worst paths of the block were the W1 insertion search with 29.2 ps, before the
+clock tree (run 05). Flat timing across a hierarchy needs no script of its own,
+because the block is one flat level.

@@ -76,10 +76,41 @@ module isq_bank_arbiter
     end
   end
 
-  // Advance the pointer every cycle
+  // Find ports refused by another port's reservation
+  // A port refused this way goes first in the next cycle. Without this, a port
+  // that keeps starting two-read ops on one bank could reserve it in every
+  // cycle in which a lower port would have the top priority.
+  logic [PORTS-1:0] refused;
+  logic [1:0] refused_port;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic [PORTS-1:0] reserved_for_others;
+      reserved_for_others = '0;
+      for (int q = 0; q < PORTS; q++) begin
+        if (q != p) begin
+          reserved_for_others = reserved_for_others | (hold[q] ? reserved_bank[q] : '0);
+        end
+      end
+      refused[p] = |(bank_request[p] & reserved_for_others);
+    end
+  end
+
+  always_comb begin
+    refused_port = '0;
+    for (int p = PORTS - 1; p >= 0; p--) begin
+      if (refused[p]) begin
+        refused_port = 2'(p);
+      end
+    end
+  end
+
+  // Advance the pointer, or give it to a refused port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
+    end else if (|refused) begin
+      pointer <= refused_port;
     end else begin
       pointer <= pointer + 2'd1;
     end
