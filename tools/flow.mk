@@ -41,3 +41,28 @@ define run_picture
 	    || { tail -20 $(basename $(2)).log; exit 1; }
 	@echo "picture: $(2)"
 endef
+
+GDS_WRITER := klayout
+
+# Merge the kit's cell layouts into a routed DEF with flow/gds.py: $(1) DEF, $(2) GDS
+define run_gds
+	@mkdir -p $(dir $(2))
+	@echo "gds: $(2) from $(1)"
+	@$(GDS_WRITER) -zz -r flow/gds.py -rd def_file=$(1) -rd gds_out=$(2).new -rd top_name=$(TOP) \
+	    -rd technology_file=$(GDS_TECHNOLOGY) -rd "lef_files=$(abspath $(GDS_LEFS))" \
+	    -rd "cell_gds_files=$(abspath $(GDS_CELLS))" -rd "allow_empty=$(GDS_ALLOW_EMPTY)" \
+	    > $(basename $(2)).gds.log 2>&1 || { tail -20 $(basename $(2)).gds.log; exit 1; }
+	@mv -f $(2).new $(2)
+	@grep '^gds:' $(basename $(2)).gds.log
+endef
+
+# Write hand-off views in the router, one session for each: $(1) corner, or
+# empty for the abstract, netlist, constraints and parasitics; $(2) log
+define run_views
+	@mkdir -p $(VIEWS)/logs
+	@echo "views$(if $(1), at the $(1) corner) from $(FLOW)/final.odb"
+	@FLOW_STAGE=views FLOW_INPUT=$(FLOW)/final.odb VIEWS_DIR=$(VIEWS) VIEWS_SPEF=$(FLOW)/final.spef \
+	    VIEWS_PORT_ORDER=$(NETLIST) $(if $(1),VIEW_CORNER=$(1)) \
+	    $(ROUTER_BATCH) flow/views.tcl > $(2) 2>&1 || { grep -v '^read \|ODB-0227' $(2) | tail -30; exit 1; }
+	@grep '^flow:' $(2)
+endef
