@@ -90,3 +90,46 @@ set first_place_density 0.62
 set place_density 0.62
 set repair_slew_margin 10
 set repair_cap_margin 10
+
+# Clock tree
+# The tree is built at the slow corner to the 60 ps clock slew limit that
+# sign-off applies at the typical corner. Its skew limit of 30 ps keeps the
+# registers on port paths well inside the 59 ps (5% of the period) that they
+# may stray from the mean arrival.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_sink_slew 60
+set clock_max_skew 30
+set macro_clock_pins {rclk wclk}
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_max_fanout 64
+
+# Timing corners
+# Each corner reads the kit's libraries of that corner in all three flavours.
+# The register-file macros have a typical view only, which serves both
+# corners under the 10% derate of the constraints.
+set corner_kit_names {slow SS typical TT fast FF}
+set corner_library_dates {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
+set rcx_rules [file join $platform_dir rcx_patterns.rules]
+
+# Timing repair
+set repair_setup_margin 10
+set repair_hold_margin 15
+set repair_max_utilization 70
+
+# Routing
+# Detailed routing starts only from a global route without overflow and with
+# slow-corner setup no worse than this floor. The floor lets a first pass
+# through the whole flow run while the scheduling loop is still a little short.
+set route_setup_floor -50
+set route_hold_floor 0
+# Fill takes the filler of each flavour, since a gap beside a cell must be
+# filled with cells of its implant.
+set fill_cells {}
+foreach flavour {R L SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+# Hand-off views
+set view_sdc constraints/isq_func.sdc
