@@ -27,12 +27,17 @@ include tools/flow.mk
 
 # Project checks of the layout, netlist, scan and reset
 FLOORPLAN_DEF := $(FLOW)/grid.def
+FINAL_DEF := $(FLOW)/final.def
+FINAL_NETLIST := $(FLOW)/final.v
+FINAL_GDS := $(FLOW)/final.gds
 TECH_LEF := $(STACK_LEF)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 include scripts/checks/checks.mk
 include tools/checks.mk
 
 .PHONY: stack synth floorplan place place-report flow-ci check-floorplan \
-        check-stack-selftest check-floorplan-selftest early clean-flow
+        check-stack-selftest check-floorplan-selftest early clean-flow \
+        cts repair route final gds views layout-checks signoff signoff-slack
 
 # Rewrite a stamp only when the checksums of its inputs change, so that the
 # targets behind it follow content rather than dates.
@@ -99,6 +104,67 @@ $(eval $(call stage,place,$(FLOW)/global_place.odb))
 floorplan: $(FLOW)/grid.odb
 place: $(FLOW)/place.odb
 
+# Clock tree, repair, routing and fill
+$(eval $(call stage,cts,$(FLOW)/place.odb))
+$(eval $(call stage,repair,$(FLOW)/cts.odb flow/corners.tcl))
+$(eval $(call stage,global_route,$(FLOW)/repair.odb flow/corners.tcl))
+$(eval $(call stage,route,$(FLOW)/global_route.odb flow/corners.tcl))
+$(eval $(call stage,final,$(FLOW)/route.odb flow/corners.tcl))
+
+cts: $(FLOW)/cts.odb
+repair: $(FLOW)/repair.odb
+route: $(FLOW)/route.odb
+final: $(FLOW)/final.odb $(FLOW)/isq_final.png
+
+# The final stage writes the layout, netlist and parasitics beside its database
+$(FINAL_DEF) $(FINAL_NETLIST) $(FLOW)/final.spef: $(FLOW)/final.odb
+	@test -f $@ || { echo "$@ was not written by the final stage"; exit 1; }
+
+# GDS, with the macros as black boxes, since the kit has no layout for them
+GDS_TECHNOLOGY := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS := $(STACK_LEF) $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeregfile_.*
+
+gds: $(FINAL_GDS)
+
+$(FLOW)/gds.sum: flow/gds.py $(FINAL_DEF) $(STACK_LEF) FORCE
+	$(stamp)
+
+$(FINAL_GDS): $(FLOW)/gds.sum
+	$(call run_gds,$(FINAL_DEF),$@)
+
+# Picture of the routed design
+$(FLOW)/final_picture.sum: flow/picture.tcl flow/common.tcl flow/settings.tcl $(FINAL_DEF) FORCE
+	$(stamp)
+
+$(FLOW)/isq_final.png: $(FLOW)/final_picture.sum
+	$(call run_picture,$(FINAL_DEF),$@)
+
+# Hand-off views: abstract, netlist, constraints, parasitics and a timing
+# model for each corner, each written in a session of its own
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+
+views: $(VIEWS)/$(TOP).lef $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
+
+$(VIEWS)/views.sum: flow/views.tcl flow/corners.tcl $(FLOW_SOURCES) $(FLOW)/final.odb $(FLOW)/final.spef $(NETLIST) FORCE
+	$(stamp)
+
+$(VIEWS)/$(TOP).lef: $(VIEWS)/views.sum
+	$(call run_views,,$(VIEWS)/logs/views.log)
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/views.sum
+	$(call run_views,$*,$(VIEWS)/logs/views_$*.log)
+
+# Macro views for sign-off's power analysis, with the macros' own energy
+# removed, so that each macro draws the power that the specification budgets
+MACRO_POWER_VIEWS := $(BUILD)/macros/fakeregfile_64x64.lib $(BUILD)/macros/fakeregfile_32x46.lib
+
+$(BUILD)/macros/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/macro_power_view.tcl
+	tclsh scripts/macro_power_view.tcl $< $@
+
 # Timing, congestion and a picture of the placed design
 place-report: $(FLOW)/place_report.done $(FLOW)/isq_placed.png
 
@@ -141,5 +207,22 @@ flow-ci: check-stack-selftest $(FLOW)/global_place.odb check-floorplan check-flo
 early: $(FLOW)/place.odb
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW)/place.def
 
+# Project checks on the final layout and netlist
+LAYOUT_CHECKS := check-gds-layers check-grid-share check-slvt check-scan-shift check-reset-x
+check-gds-layers: $(FINAL_GDS)
+check-grid-share: $(FINAL_DEF)
+check-slvt check-scan-shift check-reset-x: $(FINAL_NETLIST)
+layout-checks: $(LAYOUT_CHECKS)
+
+# Whole sign-off after the layout and the project checks
+SIGNOFF_INPUTS := $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(MACRO_POWER_VIEWS)
+
+signoff: $(LAYOUT_CHECKS) $(SIGNOFF_INPUTS)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/full
+
+# Timing and electrical checks alone, for use between layouts
+signoff-slack: $(SIGNOFF_INPUTS)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/slack
+
 clean-flow:
-	rm -rf $(BUILD)/stack $(BUILD)/synth $(FLOW)
+	rm -rf $(BUILD)/stack $(BUILD)/synth $(FLOW) $(VIEWS) $(BUILD)/macros

@@ -2,10 +2,23 @@
 include = "signoff/isq.limits.toml"
 design = "design.json"
 
+# The timing audit traces each of the 1,732 ports twice, which takes about
+# 85 minutes a mode on one core, past the default time-out of 60 minutes.
+patience = 2
+
 [files]
 synth = "build/synth/isq_synth.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
+
+# The stack cut at M7 first, then the cell libraries that the layout uses
+[platform]
+lef = [
+    "build/stack/isq_tech.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
 
 # Mode func: scan_en held at 0
 [[mode]]
@@ -17,14 +30,87 @@ sdc = ["constraints/isq_func.sdc"]
 name = "shift"
 sdc = ["constraints/isq_shift.sdc"]
 
-# Register file macros: the kit's models have other ports, so the project's own stand in
+# Register file macros: the kit's models have other ports, so the project's own stand in.
+# The Liberty views are run-time copies of the kit's typical views with every internal
+# energy set to zero (scripts/macro_power_view.tcl). The kit's views charge 1.345 pJ on
+# each edge of both clocks, about 4.6 mW a macro at 850 MHz, which would count on top of
+# the specification's 2.0 mW for a bank macro and 1.0 mW for a payload macro that
+# [power] adds to each instance. Timing is unchanged.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
+lib = "build/macros/fakeregfile_64x64.lib"
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.v"]
+lib = "build/macros/fakeregfile_32x46.lib"
+
+# Clock port, in both modes
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+# Reset from the core's reset controller, in both modes
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Scan enable from the chip's test controller, registered on clk
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Scan chain ends, timed at the core clock in the functional mode
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.300]
+load_ff = 3.0
+
+# Scan chain ends in shift, through the chip's test wrapper
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 3.0
+
+# Functional ports keep their budgets in shift
+[[timing.port]]
+name = "disp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "wb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.640]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "iss_*"
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
 
 # Scan chains are stitched after the floorplan
 [[inserted]]
@@ -33,5 +119,43 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# The chip grid arrives on M7, whose straps run north to south over the block and
+# continue above and below it. Each M7 strap is fed at both of its ends, where it
+# meets the chip's strap, and not along its length as it would be from bumps above.
+# The points follow the die (127.602 x 191.430 um): the final stage writes them
+# again to build/flow/final.sources.toml for each layout.
 [power]
 mode = "func"
+sources.VDD = [
+    ["M7", 8.64, 2.50], ["M7", 8.64, 188.93],
+    ["M7", 17.28, 2.50], ["M7", 17.28, 188.93],
+    ["M7", 25.92, 2.50], ["M7", 25.92, 188.93],
+    ["M7", 34.56, 2.50], ["M7", 34.56, 188.93],
+    ["M7", 43.20, 2.50], ["M7", 43.20, 188.93],
+    ["M7", 51.84, 2.50], ["M7", 51.84, 188.93],
+    ["M7", 60.48, 2.50], ["M7", 60.48, 188.93],
+    ["M7", 69.12, 2.50], ["M7", 69.12, 188.93],
+    ["M7", 77.76, 2.50], ["M7", 77.76, 188.93],
+    ["M7", 86.40, 2.50], ["M7", 86.40, 188.93],
+    ["M7", 95.04, 2.50], ["M7", 95.04, 188.93],
+    ["M7", 103.68, 2.50], ["M7", 103.68, 188.93],
+    ["M7", 112.32, 2.50], ["M7", 112.32, 188.93],
+    ["M7", 120.96, 2.50], ["M7", 120.96, 188.93],
+]
+sources.VSS = [
+    ["M7", 4.32, 2.50], ["M7", 4.32, 188.93],
+    ["M7", 12.96, 2.50], ["M7", 12.96, 188.93],
+    ["M7", 21.60, 2.50], ["M7", 21.60, 188.93],
+    ["M7", 30.24, 2.50], ["M7", 30.24, 188.93],
+    ["M7", 38.88, 2.50], ["M7", 38.88, 188.93],
+    ["M7", 47.52, 2.50], ["M7", 47.52, 188.93],
+    ["M7", 56.16, 2.50], ["M7", 56.16, 188.93],
+    ["M7", 64.80, 2.50], ["M7", 64.80, 188.93],
+    ["M7", 73.44, 2.50], ["M7", 73.44, 188.93],
+    ["M7", 82.08, 2.50], ["M7", 82.08, 188.93],
+    ["M7", 90.72, 2.50], ["M7", 90.72, 188.93],
+    ["M7", 99.36, 2.50], ["M7", 99.36, 188.93],
+    ["M7", 108.00, 2.50], ["M7", 108.00, 188.93],
+    ["M7", 116.64, 2.50], ["M7", 116.64, 188.93],
+    ["M7", 125.28, 2.50], ["M7", 125.28, 188.93],
+]
