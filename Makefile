@@ -24,6 +24,8 @@ FLOW := $(BUILD)/flow
 FLOW_SOURCES := flow/common.tcl flow/settings.tcl flow/tracks.tcl $(SDC_FILES)
 
 include tools/flow.mk
+include tools/equiv.mk
+include model/model.mk
 
 # Project checks of the layout, netlist, scan and reset
 FLOORPLAN_DEF := $(FLOW)/grid.def
@@ -206,6 +208,18 @@ flow-ci: check-stack-selftest $(FLOW)/global_place.odb check-floorplan check-flo
 # Early sign-off on the placed design
 early: $(FLOW)/place.odb
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW)/place.def
+
+# Continuous integration: the function checks, the flow through global
+# placement with its checks, the equivalence of that netlist with the RTL, the
+# early sign-off of its constraints and taps, and the checks' self-tests
+.PHONY: ci ci-function ci-early
+ci: ci-function flow-ci equiv-ci equiv-selftest ci-early selftest-checks
+
+ci-function:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+
+ci-early: $(FLOW)/global_place.odb
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW)/global_place.def --out $(BUILD)/signoff/ci-early
 
 # Project checks on the final layout and netlist
 LAYOUT_CHECKS := check-gds-layers check-grid-share check-slvt check-scan-shift check-reset-x
