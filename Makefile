@@ -218,7 +218,7 @@ ci: ci-function flow-ci equiv-ci equiv-selftest ci-early selftest-checks
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
-ci-early: $(FLOW)/global_place.odb
+ci-early: $(FLOW)/global_place.odb $(MACRO_POWER_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW)/global_place.def --out $(BUILD)/signoff/ci-early
 
 # Project checks on the final layout and netlist
