@@ -119,7 +119,7 @@ route: $(FLOW)/route.odb
 final: $(FLOW)/final.odb $(FLOW)/isq_final.png
 
 # The final stage writes the layout, netlist and parasitics beside its database
-$(FINAL_DEF) $(FINAL_NETLIST) $(FLOW)/final.spef: $(FLOW)/final.odb
+$(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef: $(FLOW)/final.odb
 	@test -f $@ || { echo "$@ was not written by the final stage"; exit 1; }
 
 # GDS, with the macros as black boxes, since the kit has no layout for them
@@ -129,20 +129,20 @@ GDS_LEFS := $(STACK_LEF) $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_
 GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 GDS_ALLOW_EMPTY := fakeregfile_.*
 
-gds: $(FINAL_GDS)
+gds: $(FLOW)/final.gds
 
-$(FLOW)/gds.sum: flow/gds.py $(FINAL_DEF) $(STACK_LEF) FORCE
+$(FLOW)/gds.sum: flow/gds.py $(FLOW)/final.def $(STACK_LEF) FORCE
 	$(stamp)
 
-$(FINAL_GDS): $(FLOW)/gds.sum
-	$(call run_gds,$(FINAL_DEF),$@)
+$(FLOW)/final.gds: $(FLOW)/gds.sum
+	$(call run_gds,$(FLOW)/final.def,$@)
 
 # Picture of the routed design
-$(FLOW)/final_picture.sum: flow/picture.tcl flow/common.tcl flow/settings.tcl $(FINAL_DEF) FORCE
+$(FLOW)/final_picture.sum: flow/picture.tcl flow/common.tcl flow/settings.tcl $(FLOW)/final.def FORCE
 	$(stamp)
 
 $(FLOW)/isq_final.png: $(FLOW)/final_picture.sum
-	$(call run_picture,$(FINAL_DEF),$@)
+	$(call run_picture,$(FLOW)/final.def,$@)
 
 # Hand-off views: abstract, netlist, constraints, parasitics and a timing
 # model for each corner, each written in a session of its own
@@ -223,15 +223,15 @@ ci-early: $(FLOW)/global_place.odb $(MACRO_POWER_VIEWS)
 
 # Project checks on the final layout and netlist
 LAYOUT_CHECKS := check-gds-layers check-grid-share check-slvt check-scan-shift check-reset-x
-check-gds-layers: $(FINAL_GDS)
-check-grid-share: $(FINAL_DEF)
-check-slvt check-scan-shift check-reset-x: $(FINAL_NETLIST)
-layout-checks: $(LAYOUT_CHECKS)
+# The checks take their inputs by variable, so that their self-tests can point
+# them at bad inputs without rebuilding the layout.
+layout-checks: $(FLOW)/final.gds $(FLOW)/final.def $(FLOW)/final.v
+	$(MAKE) --no-print-directory $(LAYOUT_CHECKS)
 
 # Whole sign-off after the layout and the project checks
-SIGNOFF_INPUTS := $(NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(MACRO_POWER_VIEWS)
+SIGNOFF_INPUTS := $(NETLIST) $(FLOW)/final.def $(FLOW)/final.gds $(MACRO_POWER_VIEWS)
 
-signoff: $(LAYOUT_CHECKS) $(SIGNOFF_INPUTS)
+signoff: layout-checks $(SIGNOFF_INPUTS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/full
 
 # Timing and electrical checks alone, for use between layouts
