@@ -1,11 +1,14 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean build of the commit named. Timing
-is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks before the clock
-tree, scan flops, clock gates, 5% derates, 35 ps setup uncertainty and the 10%
-derate on the typical-only macros. Area is the standard-cell area after the
-stage, without taps and macros.
+Each row is one run of the flow on the RTL of the commit named (runs 03 and 04
+were steps towards that commit). Up to placement, timing is at the slow corner
+(SS, 0.63 V, 100 C) with ideal clocks, scan flops, clock gates, 5% derates,
+35 ps of setup uncertainty and the 10% derate on the typical-only macros. From
+run 06 on, the figures are the sign-off's, on the extracted layout with the
+clock tree: setup at the slow corner and hold at the fast one. Area is the
+standard-cell area without taps and macros. The sign-off's recorded figures of
+the latest run are in signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +73,23 @@ stage, without taps and macros.
      - not routed
      - 67,797
      - not recorded
+   * - :doc:`06-first-route`
+     - 973fd7e
+     - GDS, whole sign-off
+     - +58.7
+     - 0.0
+     - +7.2
+     - 0
+     - 6
+     - 72,628
+     - 9,931
+   * - :doc:`07-arbiter-route`
+     - 1356fe1
+     - GDS, sign-off without the audit
+     - +68.5
+     - 0.0
+     - +6.8
+     - 0
+     - 6
+     - 72,917
+     - 10,142
