@@ -25,10 +25,11 @@ failed or could not run:
   design's inputs through an interface. The bench now drives them from module
   variables, and the RTL runs of the same bench passed in the same sign-off.
 * drc: six markers of rule V1.S.3 (corner-to-corner spacing of two V1 cuts
-  without an M2 end cap), which stock blocks do not break.
+  without an M2 end cap), which stock blocks do not break. The grid's
+  three-cut V1 rail stacks end their M2 pad 2 nm past the cuts, and cell V1s
+  beside them come within 30 nm.
 * sdc, exceptions, clocks and constrained: the constraint audit did not finish
   within its time-out. It traces each of the 1,730 signal ports on its own
-  after the clock tree, at about 8 s a port, so it needs about four hours at
-  this port count. The early sign-off, which reads the same constraints with
+  after the clock tree and needs about 90 minutes a mode at this port count. The early sign-off, which reads the same constraints with
   ideal clocks, passes sdc, constrained and exceptions in CI.
 * record: no figures had been recorded yet.

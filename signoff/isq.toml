@@ -3,8 +3,8 @@ include = "signoff/isq.limits.toml"
 design = "design.json"
 
 # The timing audit traces each of the 1,732 ports twice, which takes about
-# 85 minutes a mode on one core, past the default time-out of 60 minutes.
-patience = 2
+# 85 minutes a mode on one core. A patience of 6 lets each tool run two hours.
+patience = 6
 
 [files]
 synth = "build/synth/isq_synth.v"

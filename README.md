@@ -41,7 +41,7 @@ constraint audit are open, and each stands in `signoff/pending`.
 | Static IR drop | at most 3% per rail | VDD 16.2%, VSS 12.6% at 42.5 mW | sign-off ir, run 07 | **open** |
 | DRC | no class beyond a stock block's | 6 markers of V1.S.3 | sign-off drc, run 07 | **open** |
 | LVS, routing, antennas | clean | clean, 0 router markers | sign-off lvs, routing, run 07 | met |
-| Clock tree, constraints | sign-off clocks, sdc, constrained, exceptions | audit timed out at 60 minutes (run 06); early run passes sdc, constrained, exceptions | sign-off, run 06; CI | **open** (tool) |
+| Clock tree, constraints | sign-off clocks, sdc, constrained, exceptions | audit timed out at 60 minutes (run 06); early run passes sdc, constrained, exceptions | sign-off, run 06; CI | **open** |
 | Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 100% and 100%; 29 of 30 and 18 of 20 | sign-off, run 07 | met |
 | Gate-level simulation, equivalence | every run on both netlists; proved | pass; proved | sign-off gatesim, equiv, rtl, run 07 | met |
 | Four-state reset | no control output unknown | none | own reset check, run 07 | met |
@@ -58,11 +58,13 @@ review or a failing test, and coverage runs in CI.
 * Static IR drop: the grid is fed only at both ends of each M7 strap, and the
   drop is five times the limit. The straps can widen within the track share;
   the feed points need agreeing with the chip grid.
-* DRC: six V1.S.3 markers from the router, to be repaired by a scripted ECO on
-  the routed database.
+* DRC: six V1.S.3 markers in the windows checked. The grid's V1 rail stacks
+  end their M2 pad 2 nm past the cuts, so cell V1s beside them break the
+  corner spacing; the grid script must extend the M2 landing.
 * The constraint audit of sign-off (clocks, sdc, constrained, exceptions)
-  traces each of the 1,730 ports alone after the clock tree and does not finish
-  in its time-out. The early run in CI checks the same constraints with ideal
+  traces each of the 1,732 ports on its own after the clock tree and needs
+  about 90 minutes a mode, longer than the time-out of run 06; the patience is
+  now raised. The early run in CI checks the same constraints with ideal
   clocks, and the flow's clock report gives the clock-pin slew (49.0 ps at the
   slow corner against the 60 ps limit at the typical one).
 * Hand-off views are built by `make views` and not yet compared with
