@@ -298,6 +298,22 @@ class isq_bench;
   endfunction
 
   // Write a range of words in every bank
+  // Retire the lowest words of every bank
+  task retire_low_words(int count);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int word = 0; word < count; word++)
+        rename.retire(bank * 64 + word);
+    end
+  endtask
+
+  // Mark the lowest words of every bank as never written
+  task mark_low_words_undefined(int count);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int word = 0; word < count; word++)
+        rename.mark_undefined(bank * 64 + word);
+    end
+  endtask
+
   task preload_words(int first, int last);
     for (int word = first; word <= last; word++) begin
       for (int bank = 0; bank < 4; bank++)
@@ -1265,10 +1281,7 @@ class isq_bench;
       reader.expected_extra = 0;
       send_now(reader);
       end_scenario();
-      for (int bank = 0; bank < 4; bank++) begin
-        for (int word = 0; word < 17; word++)
-          rename.retire(bank * 64 + word);
-      end
+      retire_low_words(17);
       preload_words(0, 31);
     end
   endtask
@@ -1303,10 +1316,7 @@ class isq_bench;
     unwritten.expected_extra = 0;
     send_now(reader, unwritten);
     end_scenario();
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int word = 0; word < 8; word++)
-        rename.retire(bank * 64 + word);
-    end
+    retire_low_words(8);
     preload_words(0, 31);
   endtask
 
@@ -1316,10 +1326,7 @@ class isq_bench;
     $display("directed: bank arbitration after a reset");
     reset_dut(2);
     idle(1);
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int word = 0; word < 32; word++)
-        rename.mark_undefined(bank * 64 + word);
-    end
+    mark_low_words_undefined(32);
     for (int offset = 0; offset < 8; offset++) begin
       isq_op winner;
       isq_op loser;
@@ -1335,10 +1342,7 @@ class isq_bench;
       end_scenario();
       idle(offset % 3);
     end
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int word = 0; word < 32; word++)
-        rename.retire(bank * 64 + word);
-    end
+    retire_low_words(32);
     preload_words(0, 31);
   endtask
 
@@ -1885,10 +1889,7 @@ class isq_bench;
     // Change settings under random traffic
     $display("config: random traffic with packets");
     rename.config_percent = 8;
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int word = 0; word < 32; word++)
-        rename.retire(bank * 64 + word);
-    end
+    retire_low_words(32);
     preload_words(0, 39);
     for (int step = 0; step < 1500; step++) begin
       if (offer_count() == 0 && random.chance(80)) begin
