@@ -62,3 +62,8 @@ min = 4000
 [[goal]]
 figure = "bench_issue_latency_cycles"
 max = 6
+
+# outline at RTL freeze: 127.602 x 191.430 um, 1.5:1, sized for 46% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24430
