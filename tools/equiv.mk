@@ -49,10 +49,8 @@ $(EQUIV)/netlist.v: $(FLOW)/global_place.odb
 # Fill the job template: $(1) job, $(2) netlist, both in $(EQUIV)
 define write_job
 	@test -f $(EQUIV_STAGES)/hints.lec || { echo "equiv: FAIL, no synthesis stages in $(EQUIV_STAGES)"; exit 1; }
-	@golden_x=free; \
-	if grep -qE '^(x|z|undriven|full_case|parallel_case) ' $(EQUIV)/findings.txt; then golden_x=dont_care; fi; \
-	sed -e "s|@REFERENCE@|$(EQUIV_NAME)/reference.v|g" -e "s|@NETLIST@|$(EQUIV_NAME)/$(2)|" \
-	    -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" \
+	@sed -e "s|@REFERENCE@|$(EQUIV_NAME)/reference.v|g" -e "s|@NETLIST@|$(EQUIV_NAME)/$(2)|" \
+	    -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
 	    -e "s|@HINTS@|$(EQUIV_HINTS)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" \
 	    -e "s|@REPORT@|$(EQUIV_NAME)/$(basename $(1)).json|" -e "s|@LOG@|$(EQUIV_NAME)/$(basename $(1)).log|" \
 	    tools/equiv_job.yaml > $(EQUIV)/$(1)
