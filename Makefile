@@ -39,7 +39,8 @@ include tools/checks.mk
 
 .PHONY: stack synth floorplan place place-report flow-ci check-floorplan \
         check-stack-selftest check-floorplan-selftest early clean-flow \
-        cts repair route final gds views layout-checks signoff signoff-slack
+        cts repair route final gds views layout-checks signoff signoff-slack \
+        ir-strap-ends
 
 # Rewrite a stamp only when the checksums of its inputs change, so that the
 # targets behind it follow content rather than dates.
@@ -237,6 +238,18 @@ signoff: layout-checks $(SIGNOFF_INPUTS)
 # Timing and electrical checks alone, for use between layouts
 signoff-slack: $(SIGNOFF_INPUTS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/slack
+
+# Static IR drop with each M7 strap fed only at its two ends, the figure that
+# the integration notes give for a chip that meets the straps at the block's
+# north and south edges alone
+STRAP_END_CONFIG := $(BUILD)/feed/$(TOP)-strap-ends.toml
+
+ir-strap-ends: export FEED_DB := $(FLOW)/final.odb
+ir-strap-ends: export FEED_CONFIG := $(STRAP_END_CONFIG)
+ir-strap-ends: export FEED_BASE_CONFIG := signoff/$(TOP).toml
+ir-strap-ends: $(SIGNOFF_INPUTS)
+	$(call run_script,scripts/strap_end_feed.tcl,$(BUILD)/feed/strap_end_feed.log)
+	signoff run $(STRAP_END_CONFIG) -j $(THREADS) --only ir --out $(BUILD)/signoff/ir-strap-ends
 
 clean-flow:
 	rm -rf $(BUILD)/stack $(BUILD)/synth $(FLOW) $(VIEWS) $(BUILD)/macros

@@ -200,3 +200,65 @@ queue, cache and operand RTL was final. Each counterexample is a row.
      - medium
      - A source found in the select history is never cached.
      - Pipeline model; ``directed_a`` (history hit with a stale cache entry)
+
+Review of the IR feed model
+---------------------------
+
+After the first routed runs, the change from a feed at the strap ends to a
+feed over the block's M7 supply pins was worked through against the
+requirements and the landed grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Nothing lies above M7 in the block, so no metal of the block reaches an
+       M7 strap between its ends. The pin feed holds only if the chip lands
+       its supply along the straps.
+     - high
+     - The requirement on the chip is stated in the integration notes (supply
+       section), with the drop that a feed at the strap ends alone would add.
+       The chip's connection above M7 is the chip's design, not part of the
+       block's stack.
+     - Run 08 (``make ir-strap-ends`` on the final grid)
+   * - F2
+     - The estimate that a feed at the strap ends cannot meet 3% left out M6
+       and took 15% of metal per net, where a 0.544 um strap blocks 0.709 um
+       of tracks and the 30% share allows 11.5%. The plan also said that the
+       straps could widen, but the kit's M7 width table ends at 0.544 um.
+     - high
+     - The specification (section "Static IR drop") gives the corrected
+       figures, including M6 and a feed on all four edges, as the reason for
+       the feed model.
+     - The specification's derivation; run 08 (measured drop at both feeds)
+   * - F3
+     - The same metal reads 16.2% with the strap-end feed and much less with
+       the pin feed, so the change of feed could read as an eased target.
+     - high
+     - The 3% stays as it was and is the block's own share, measured from its
+       supply pins. The strap-end figure stays visible in the specification
+       and the integration notes.
+     - Run 08 (both figures on the same grid)
+   * - F4
+     - The patience of the constraint audit rested on a run time that no run
+       had measured (about 8 s a port in one note, 90 minutes a mode in
+       another).
+     - medium
+     - One mode was timed at a large patience, and the patience set with
+       margin over the measured time.
+     - Run 09
+   * - F5
+     - The DRC fix would be judged on the sign-off's sample of windows, where
+       six markers stand for about thirty on the die, and a denser tie-down
+       adds rail stacks.
+     - medium
+     - The rail via is corrected in its definition, so that every stack is
+       built alike, before the tie pitch changed. The whole die is checked
+       with the flow's deck after each change.
+     - Run 08 (whole-die DRC before and after the tie pitch change)

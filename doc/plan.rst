@@ -467,20 +467,31 @@ arrives from above.
    * - M6
      - 0.288
      - 8.64
-     - 9.8%
+     - 10.2%
    * - M5 (tie straps)
      - 0.12
-     - 17.28
+     - 8.64, and beside open rail ends
      - not limited
 
 The M1 rails run parallel to M6, so they can reach M7 only through via stacks,
-and each stack blocks M2 to M6 where it stands. Each net is therefore tied down
-to the rails at every second of its M7 straps only (every 17.28 um), through an
-M5 strap under that M7 strap, and the M6 straps cross these M5 straps. The bus
-channels lie between the tied straps. The M6 to M7 vias use a cut pitch of
-0.078 um, which the kit's via spacing needs. The macros' M4 supply pins are
-joined by M5 straps (0.12 um every 2.16 um) to the grid above them. The shares
-above count strap and via-stack metal alike and must stay at or below 30%.
+and each stack blocks M2 to M4 where it stands. Each net is tied down to the
+rails under every one of its M7 straps (every 8.64 um), through an M5 strap
+under that M7 strap, and the M6 straps cross these M5 straps. A rail that ends
+at a macro's halo or at the core's east or west edge is fed from one side
+only, so it drops four times as much as a rail of the same length between two
+ties. Where the nearest tie of a net lies more than a quarter of the tie pitch
+from such an end, an extra M5 tie strap of that net stands beside the end.
+With the present floorplan there are five, found by the grid script from the
+macros' places and the core. The bus channels lie between the tied straps.
+The M6 to M7 vias use a cut pitch of 0.078 um, which the kit's via spacing
+needs. The macros' M4 supply pins are joined by M5 straps (0.12 um every
+2.16 um) to the grid above them. The shares above count strap and via-stack
+metal alike and must stay at or below 30%.
+
+The rail vias from M1 to M2 have an M2 end cap of 8 nm past their outer cuts,
+set in the grid script on the via definition that all rail stacks share. The
+kit's generate rule gives 2 nm, and a V1 cut without an end cap of more than
+5 nm needs 30 nm to the corner of a cell pin's V1 (V1.S.3) instead of 27 nm.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -489,9 +500,59 @@ The IR analysis uses the power of the workload run, with each bank macro at
 2.0 mW and each payload macro at 1.0 mW, the requirement's estimates. The
 macros' Liberty views also charge about 4.6 mW of clock energy a macro, which
 is not part of those estimates, so the analysis reads a copy of the views
-without it, made at build time. The grid is fed at both ends of every M7 strap,
-where the chip grid's vias land. The limit is 3% of the supply on each rail,
-and it is the whole budget of this block, which has one level.
+without it, made at build time.
+
+The limit of 3% of the supply on each rail is the block's own share of the
+chip's supply budget. The drops of the levels of a hierarchy add, so the drop
+in the chip's grid up to the block's supply pins is the chip's share, and the
+block's share is measured from its supply pins, the M7 straps, to its cells.
+The straps are held at the supply along their whole length, which is how the
+sign-off command feeds a block that names no feed points. The chip must
+therefore land its supply on the M7 straps along the block, through its own
+connection above M7. How it does so is the chip's design and not part of the
+block's stack.
+
+A feed at the two ends of each M7 strap alone cannot meet 3% with any grid
+inside the track share. The figures below are for the workload power of
+42.5 mW, which is 60.7 mA at 0.7 V over 24,400 um2, and M7 at 0.401 ohm a
+square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid, fed at the strap ends
+     - Drop at mid-height
+   * - M7 at 15% of the width for each net, ideal vias and rails
+     - about 29 mV (4.1%)
+   * - M7 at the full 30% track share, which is 11.5% of metal for each net,
+       because a 0.544 um strap blocks 0.709 um of tracks
+     - about 40 mV (5.7%)
+   * - M6 and M7 both at the full share, fed on all four edges
+     - about 15 mV in the mesh, and about 5 mV more in the rails, ties and
+       vias (2.9%)
+
+The drop under the pin feed sits in the M1 rails between tie-downs, where
+the rails are 18 nm wide, and at the rails' open ends beside the macros and at
+the core's edges. With each net tied every 17.28 um and no ties beside the
+open ends, the grid dropped 4.86% on VDD and 3.01% on VSS (run 07's layout).
+Ties every 17.28 um with ties beside the open ends gave 2.30% and 1.97%, and
+ties every 8.64 um with ties beside the open ends give 1.37% and 1.06% (run 08),
+which leaves margin for the macro estimates. The worst cells are in short rows
+between the payload and bank macro columns, and at the east edge.
+
+Under the pin feed the M7 straps carry current only down to their crossings
+with M6, and M6 carries it at most 4.32 um, so their widths no longer set the
+drop. The grid holds more M6 and M7 metal than this feed needs. The straps are
+kept at their widths so that the chip's grid can land on them and so that the
+strap-end figure below stays comparable. If the east buses need more M6 or M7
+tracks, narrower straps are the first place to find them.
+
+The kit's width table for M7 ends at 0.544 um, so the straps cannot be made
+wider. The last case would leave no margin for the macro estimates and would
+take the M6 and M7 tracks that the east buses need. The grid of this block fed
+only at the strap ends drops 16.2% on VDD and 12.6% on VSS (run 07), and the
+integration notes give that figure as the drop that such a chip connection
+would add.
 
 Sizes and margins
 -----------------

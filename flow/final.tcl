@@ -37,28 +37,6 @@ log [format "%d cells (%.1f um2), %d taps, %d fillers, %d macros" \
     [dict get $counts cells] $cell_area [dict get $counts taps] [dict get $counts fillers] [dict get $counts macros]]
 report_design_area
 
-# List the ends of the M7 straps, where the chip grid feeds the block, as
-# the power sources of the sign-off configuration. The list follows the die,
-# so signoff/isq.toml needs it again whenever the die changes.
-set channel [open $stem.sources.toml w]
-foreach net_name {VDD VSS} {
-    set straps {}
-    foreach wire [[$block findNet $net_name] getSWires] {
-        foreach box [$wire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne $supply_pin_layer} continue
-            lappend straps [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                [expr {[microns [$box yMin]] + 0.35}] [expr {[microns [$box yMax]] - 0.35}]]
-        }
-    }
-    set lines [lmap strap [lsort -real -index 0 $straps] {
-        lassign $strap x bottom top
-        format {    ["%s", %.2f, %.2f], ["%s", %.2f, %.2f],} $supply_pin_layer $x $bottom $supply_pin_layer $x $top
-    }]
-    puts $channel "sources.$net_name = \[\n[join $lines \n]\n\]"
-    log "$net_name is fed at both ends of [llength $straps] straps"
-}
-close $channel
-
 # Write the layout before extraction, which drops the router's patches
 write_def $stem.def
 write_verilog -remove_cells $fill_cells $stem.v

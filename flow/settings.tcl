@@ -61,9 +61,10 @@ set tap_distance 25
 
 # Power grid
 # M7 straps alternate VDD and VSS every 4.32 um. Each net is tied down to the
-# rails at every second of its straps (every 17.28 um), through an M5 strap
-# under it. The M6 straps are 0.288 um wide, which the wide M5 to M6 and
-# M6 to M7 via rules of the kit need.
+# rails under every one of its straps (every 8.64 um), through an M5 strap
+# under it, which keeps the static drop in the M1 rails near 1%. The M6 straps
+# are 0.288 um wide, which the wide M5 to M6 and M6 to M7 via rules of the kit
+# need.
 set rail_width 0.018
 set m6_strap_width 0.288
 set m6_strap_pitch 8.64
@@ -71,9 +72,11 @@ set m6_strap_offset 2.16
 set m7_strap_width 0.544
 set m7_strap_pitch 8.64
 set m7_strap_offset 2.16
-set m7_tie_every 2
+set m7_tie_every 1
 set tie_strap_width 0.12
 set m6_m7_cut_pitch 0.078
+set rail_via_end_cap 0.008
+set edge_tie_step 0.432
 set macro_m5_width 0.12
 set macro_m5_pitch 2.16
 set supply_pin_layer M7

@@ -119,43 +119,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# The chip grid arrives on M7, whose straps run north to south over the block and
-# continue above and below it. Each M7 strap is fed at both of its ends, where it
-# meets the chip's strap, and not along its length as it would be from bumps above.
-# The points follow the die (127.602 x 191.430 um): the final stage writes them
-# again to build/flow/final.sources.toml for each layout.
+# Static IR drop is the block's own share, measured from its supply pins (the M7
+# straps) to its cells, so no feed points are named. The chip lands its supply on
+# the straps along the block (see the power section of the specification).
 [power]
 mode = "func"
-sources.VDD = [
-    ["M7", 8.64, 2.50], ["M7", 8.64, 188.93],
-    ["M7", 17.28, 2.50], ["M7", 17.28, 188.93],
-    ["M7", 25.92, 2.50], ["M7", 25.92, 188.93],
-    ["M7", 34.56, 2.50], ["M7", 34.56, 188.93],
-    ["M7", 43.20, 2.50], ["M7", 43.20, 188.93],
-    ["M7", 51.84, 2.50], ["M7", 51.84, 188.93],
-    ["M7", 60.48, 2.50], ["M7", 60.48, 188.93],
-    ["M7", 69.12, 2.50], ["M7", 69.12, 188.93],
-    ["M7", 77.76, 2.50], ["M7", 77.76, 188.93],
-    ["M7", 86.40, 2.50], ["M7", 86.40, 188.93],
-    ["M7", 95.04, 2.50], ["M7", 95.04, 188.93],
-    ["M7", 103.68, 2.50], ["M7", 103.68, 188.93],
-    ["M7", 112.32, 2.50], ["M7", 112.32, 188.93],
-    ["M7", 120.96, 2.50], ["M7", 120.96, 188.93],
-]
-sources.VSS = [
-    ["M7", 4.32, 2.50], ["M7", 4.32, 188.93],
-    ["M7", 12.96, 2.50], ["M7", 12.96, 188.93],
-    ["M7", 21.60, 2.50], ["M7", 21.60, 188.93],
-    ["M7", 30.24, 2.50], ["M7", 30.24, 188.93],
-    ["M7", 38.88, 2.50], ["M7", 38.88, 188.93],
-    ["M7", 47.52, 2.50], ["M7", 47.52, 188.93],
-    ["M7", 56.16, 2.50], ["M7", 56.16, 188.93],
-    ["M7", 64.80, 2.50], ["M7", 64.80, 188.93],
-    ["M7", 73.44, 2.50], ["M7", 73.44, 188.93],
-    ["M7", 82.08, 2.50], ["M7", 82.08, 188.93],
-    ["M7", 90.72, 2.50], ["M7", 90.72, 188.93],
-    ["M7", 99.36, 2.50], ["M7", 99.36, 188.93],
-    ["M7", 108.00, 2.50], ["M7", 108.00, 188.93],
-    ["M7", 116.64, 2.50], ["M7", 116.64, 188.93],
-    ["M7", 125.28, 2.50], ["M7", 125.28, 188.93],
-]
