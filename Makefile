@@ -39,7 +39,7 @@ include tools/checks.mk
 
 .PHONY: stack synth floorplan place place-report flow-ci check-floorplan \
         check-stack-selftest check-floorplan-selftest early clean-flow \
-        cts repair route final gds views layout-checks signoff signoff-slack \
+        cts repair route eco final gds views layout-checks signoff signoff-slack \
         ir-strap-ends
 
 # Rewrite a stamp only when the checksums of its inputs change, so that the
@@ -107,16 +107,18 @@ $(eval $(call stage,place,$(FLOW)/global_place.odb))
 floorplan: $(FLOW)/grid.odb
 place: $(FLOW)/place.odb
 
-# Clock tree, repair, routing and fill
+# Clock tree, repair, routing, the ECO on the routed design, and fill
 $(eval $(call stage,cts,$(FLOW)/place.odb))
 $(eval $(call stage,repair,$(FLOW)/cts.odb flow/corners.tcl))
 $(eval $(call stage,global_route,$(FLOW)/repair.odb flow/corners.tcl))
 $(eval $(call stage,route,$(FLOW)/global_route.odb flow/corners.tcl))
-$(eval $(call stage,final,$(FLOW)/route.odb flow/corners.tcl))
+$(eval $(call stage,eco,$(FLOW)/route.odb flow/corners.tcl))
+$(eval $(call stage,final,$(FLOW)/eco.odb flow/corners.tcl))
 
 cts: $(FLOW)/cts.odb
 repair: $(FLOW)/repair.odb
 route: $(FLOW)/route.odb
+eco: $(FLOW)/eco.odb
 final: $(FLOW)/final.odb $(FLOW)/isq_final.png
 
 # The final stage writes the layout, netlist and parasitics beside its database

@@ -134,5 +134,14 @@ foreach flavour {R L SL} {
     lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
 }
 
+# ECO on the routed design
+# The ECO times on extracted wires, which read hold at the fast corner within
+# 3 ps of sign-off and on the safe side (4.1 against 6.8 ps in run 07), so
+# its margins only cover the estimated wires of repaired nets until they are
+# routed.
+set eco_setup_margin 5
+set eco_hold_margin 2
+set eco_route_attempts 4
+
 # Hand-off views
 set view_sdc constraints/isq_func.sdc
