@@ -56,13 +56,14 @@ define run_gds
 	@grep '^gds:' $(basename $(2)).gds.log
 endef
 
-# Write hand-off views in the router, one session for each: $(1) corner, or
-# empty for the abstract, netlist, constraints and parasitics; $(2) log
+# Run one session of the hand-off views in the router: $(1) view (abstract, a
+# mode, a corner, or a step of the model comparison and its corner), $(2) log,
+# $(3) script, flow/views.tcl if empty
 define run_views
-	@mkdir -p $(VIEWS)/logs
-	@echo "views$(if $(1), at the $(1) corner) from $(FLOW)/final.odb"
+	@mkdir -p $(dir $(2))
+	@echo "views: $(1) from $(FLOW)/final.odb"
 	@FLOW_STAGE=views FLOW_INPUT=$(FLOW)/final.odb VIEWS_DIR=$(VIEWS) VIEWS_SPEF=$(FLOW)/final.spef \
-	    VIEWS_PORT_ORDER=$(NETLIST) $(if $(1),VIEW_CORNER=$(1)) \
-	    $(ROUTER_BATCH) flow/views.tcl > $(2) 2>&1 || { grep -v '^read \|ODB-0227' $(2) | tail -30; exit 1; }
-	@grep '^flow:' $(2)
+	    VIEWS_PORT_ORDER=$(VIEWS)/port_order.txt VIEW=$(1) \
+	    $(ROUTER_BATCH) $(or $(3),flow/views.tcl) > $(2) 2>&1 || { grep -v '^read \|ODB-0227' $(2) | tail -30; exit 1; }
+	@grep -E '^(flow|model):' $(2)
 endef
