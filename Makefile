@@ -32,6 +32,8 @@ FLOORPLAN_DEF := $(FLOW)/grid.def
 FINAL_DEF := $(FLOW)/final.def
 FINAL_NETLIST := $(FLOW)/final.v
 FINAL_GDS := $(FLOW)/final.gds
+FINAL_DB := $(FLOW)/final.odb
+FINAL_SPEF := $(FLOW)/final.spef
 TECH_LEF := $(STACK_LEF)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 include scripts/checks/checks.mk
@@ -147,21 +149,64 @@ $(FLOW)/final_picture.sum: flow/picture.tcl flow/common.tcl flow/settings.tcl $(
 $(FLOW)/isq_final.png: $(FLOW)/final_picture.sum
 	$(call run_picture,$(FLOW)/final.def,$@)
 
-# Hand-off views: abstract, netlist, constraints, parasitics and a timing
-# model for each corner, each written in a session of its own
+# Hand-off views: abstract, netlist, parasitics, constraints of each mode and
+# a timing model of each corner, each written in a session of its own, and the
+# GDS. Each model is compared with the flat block before it is kept.
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+PORT_TABLE := doc/interface.rst
 
-views: $(VIEWS)/$(TOP).lef $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(VIEW_MODES:%=$(VIEWS)/$(TOP)_%.sdc) \
+	$(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
 
-$(VIEWS)/views.sum: flow/views.tcl flow/corners.tcl $(FLOW_SOURCES) $(FLOW)/final.odb $(FLOW)/final.spef $(NETLIST) FORCE
+$(VIEWS)/views.sum: flow/views.tcl flow/corners.tcl scripts/compare_model.tcl scripts/checks/port_table.py \
+	$(FLOW_SOURCES) $(PORT_TABLE) $(FLOW)/final.odb $(FLOW)/final.spef $(FLOW)/final.v FORCE
 	$(stamp)
 
+# Abstract, netlist and parasitics, with the pins in the order of the port
+# table, which must list every port of the design
 $(VIEWS)/$(TOP).lef: $(VIEWS)/views.sum
-	$(call run_views,,$(VIEWS)/logs/views.log)
+	@$(PYTHON) scripts/checks/port_table.py --table $(PORT_TABLE) --netlist $(FLOW)/final.v --top $(TOP) \
+		--order $(VIEWS)/port_order.txt
+	$(call run_views,abstract,$(VIEWS)/logs/abstract.log)
 
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/views.sum
-	$(call run_views,$*,$(VIEWS)/logs/views_$*.log)
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/views.sum
+	$(call run_views,$*,$(VIEWS)/logs/$*.log)
+
+# Write the model, time the flat block, raise the model's hold constraints
+# where it reads better than the flat block, and check the result
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/views.sum $(VIEWS)/$(TOP).lef
+	$(call run_views,$*,$(VIEWS)/logs/$*.log)
+	$(call run_views,flat:$*,$(VIEWS)/logs/$*_flat.log,scripts/compare_model.tcl)
+	$(call run_views,margin:$*,$(VIEWS)/logs/$*_margin.log,scripts/compare_model.tcl)
+	$(call run_views,check:$*,$(VIEWS)/logs/$*_check.log,scripts/compare_model.tcl)
+
+$(VIEWS)/$(TOP).gds: $(FLOW)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Check one corner's model against the flat block again
+.PHONY: views-compare views-selftest
+views-compare:
+	$(call run_views,check:$(VIEW_CORNER),$(VIEWS)/logs/$(VIEW_CORNER)_check.log,scripts/compare_model.tcl)
+
+# Make the comparison fail on a copy of the slow model whose hold at one input
+# is made 5 ps better than the flat block's
+views-selftest: $(VIEWS)/$(TOP)_slow.lib
+	rm -rf $(VIEWS)/selftest
+	mkdir -p $(VIEWS)/selftest/model
+	cp -r $(VIEWS)/model/slow $(VIEWS)/selftest/model/
+	cp $(VIEWS)/$(TOP).v $(VIEWS)/selftest/
+	tclsh tests/cases/checks/optimistic_model.tcl $(VIEWS)/$(TOP)_slow.lib $(VIEWS)/selftest/$(TOP)_slow.lib
+	$(EXPECT_FAIL) --check model -- $(CHECKS_MAKE) views-compare VIEWS=$(VIEWS)/selftest VIEW_CORNER=slow
+
+# Copy the abstract and the timing models into views/ for committing. A
+# rebuild must reproduce them (the rebuilt check of sign-off).
+.PHONY: views-commit
+views-commit: views
+	mkdir -p views
+	cp $(VIEWS)/$(TOP).lef $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib) views/
 
 # Macro views for sign-off's power analysis, with the macros' own energy
 # removed, so that each macro draws the power that the specification budgets
@@ -225,16 +270,20 @@ ci-early: $(FLOW)/global_place.odb $(MACRO_POWER_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW)/global_place.def --out $(BUILD)/signoff/ci-early
 
 # Project checks on the final layout and netlist
-LAYOUT_CHECKS := check-gds-layers check-grid-share check-slvt check-scan-shift check-reset-x
+LAYOUT_CHECKS := check-gds-layers check-grid-share check-slvt check-scan-shift check-reset-x \
+	check-clock-insertion
 # The checks take their inputs by variable, so that their self-tests can point
 # them at bad inputs without rebuilding the layout.
-layout-checks: $(FLOW)/final.gds $(FLOW)/final.def $(FLOW)/final.v
+layout-checks: $(FLOW)/final.gds $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef
 	$(MAKE) --no-print-directory $(LAYOUT_CHECKS)
 
 # Whole sign-off after the layout and the project checks
 SIGNOFF_INPUTS := $(NETLIST) $(FLOW)/final.def $(FLOW)/final.gds $(MACRO_POWER_VIEWS)
 
-signoff: layout-checks $(SIGNOFF_INPUTS)
+# The views that sign-off holds to their committed copies
+REBUILT_VIEWS := $(VIEWS)/$(TOP).lef $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
+
+signoff: layout-checks $(SIGNOFF_INPUTS) $(REBUILT_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/full
 
 # Timing and electrical checks alone, for use between layouts

@@ -22,14 +22,6 @@ field of width *W*.
      - Dir
      - Width
      - Meaning
-   * - ``clk``
-     - in
-     - 1
-     - Clock, 1176 ps in mode ``func``, 10 ns in mode ``shift``
-   * - ``rst_n``
-     - in
-     - 1
-     - Reset, active low, synchronous, at least two cycles
    * - ``disp_valid``
      - in
      - 4
@@ -107,6 +99,14 @@ field of width *W*.
      - in, out
      - 8, 8
      - Scan chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``
+   * - ``clk``
+     - in
+     - 1
+     - Clock, 1176 ps in mode ``func``, 10 ns in mode ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset, active low, synchronous, at least two cycles
 
 While ``iss_valid[p]`` is 0, the other ``iss_`` outputs of port *p* keep the
 values of the last op issued on that port, and are undefined before the first.

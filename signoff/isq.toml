@@ -124,3 +124,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # the straps along the block (see the power section of the specification).
 [power]
 mode = "func"
+
+# Committed abstract and timing models, which a rebuild of the views must reproduce
+[[rebuilt]]
+committed = "views/isq.lef"
+built = "build/views/isq.lef"
+
+[[rebuilt]]
+committed = "views/isq_*.lib"
+built = "build/views/isq_*.lib"

@@ -39,6 +39,7 @@ EXPECT_FAIL = $(PYTHON) scripts/checks/expect_fail.py
 
 .PHONY: check-gds-layers check-grid-share check-slvt check-utilization selftest-checks
 .PHONY: selftest-gds-layers selftest-grid-share selftest-slvt selftest-utilization
+.PHONY: clock-arrivals check-clock-insertion check-clock-table selftest-clock-insertion selftest-port-table
 
 # Layers of the final GDS
 check-gds-layers:
@@ -61,6 +62,32 @@ check-utilization:
 		--clock $(CLOCK_PORT) --port-buffer $(PORT_BUFFER) \
 		--target-pct $(UTILIZATION_TARGET_PCT) --tolerance-pct $(UTILIZATION_TOLERANCE_PCT)
 
+# Clock insertion delay and port register skew of the final layout, one
+# router session for each corner
+FINAL_DB ?= build/flow/final.odb
+FINAL_SPEF ?= build/flow/final.spef
+CLOCK_CORNERS := slow typical fast
+CLOCK_BUILD ?= $(CHECKS_BUILD)/clock
+CLOCK_REPORTS ?= $(CLOCK_BUILD)
+CLOCK_TABLE ?= $(CLOCK_BUILD)/clock_insertion.rpt
+
+check-clock-insertion: clock-arrivals
+	$(CHECKS_MAKE) check-clock-table
+
+clock-arrivals:
+	mkdir -p $(CLOCK_BUILD)
+	@for corner in $(CLOCK_CORNERS); do \
+	    echo "clock_insertion: measuring the $$corner corner"; \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_REPORT=$(CLOCK_BUILD)/clock_$$corner.rpt \
+	        $(ROUTER_BATCH) scripts/checks/clock_arrivals.tcl > $(CLOCK_BUILD)/clock_$$corner.log 2>&1 \
+	        || { grep -v '^read ' $(CLOCK_BUILD)/clock_$$corner.log | tail -20; exit 1; }; \
+	    grep '^clock_insertion:' $(CLOCK_BUILD)/clock_$$corner.log; \
+	done
+
+check-clock-table:
+	$(PYTHON) scripts/checks/clock_insertion.py --reports $(CLOCK_REPORTS) \
+		$(foreach corner,$(CLOCK_CORNERS),--corner $(corner)) --output $(CLOCK_TABLE)
+
 # Cell models in every threshold flavour, for the simulations
 $(CELL_MODELS): scripts/checks/cell_models.py
 	mkdir -p $(dir $@)
@@ -68,7 +95,7 @@ $(CELL_MODELS): scripts/checks/cell_models.py
 
 # Run each check on its bad input
 selftest-checks: selftest-gds-layers selftest-grid-share selftest-slvt selftest-utilization \
-	selftest-scan-shift selftest-reset-x
+	selftest-scan-shift selftest-reset-x selftest-clock-insertion selftest-port-table
 	@echo "selftest-checks: PASS every check failed on its bad input"
 
 selftest-gds-layers:
@@ -87,3 +114,13 @@ selftest-slvt:
 selftest-utilization:
 	$(EXPECT_FAIL) --check utilization -- \
 		$(CHECKS_MAKE) check-utilization FLOORPLAN_DEF=tests/cases/checks/utilization_sparse.def
+
+# Arrival reports without scan_out registers at the fast corner, and a port
+# table that leaves out a port and names one that the design lacks
+selftest-clock-insertion:
+	$(EXPECT_FAIL) --check clock_insertion -- $(CHECKS_MAKE) check-clock-table \
+		CLOCK_REPORTS=tests/cases/checks/clock_no_scan_out CLOCK_TABLE=$(CHECKS_BUILD)/selftest/clock_insertion.rpt
+
+selftest-port-table:
+	$(EXPECT_FAIL) --check port_table -- $(PYTHON) scripts/checks/port_table.py \
+		--table tests/cases/checks/port_table_short.rst --netlist tests/cases/checks/port_table_design.v --top isq
