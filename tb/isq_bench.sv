@@ -544,6 +544,34 @@ class isq_bench;
     end
   endtask
 
+  // Park a dependent of a long op in every entry of each queue, one group at a time
+  // A long op's pick offers its tag to the wakeup compare but broadcasts nothing, and the dependent is
+  // already in its entry in that cycle, so it must wait for the writeback. Its entry is the lowest free
+  // one, and the earlier dependents stay until the results return, so the sixteen fill entries 0 to 15.
+  task long_pick_dependents();
+    $display("directed: dependents of long ops in every queue entry");
+    for (int home = 0; home < 4; home++) begin
+      for (int side = 0; side < 2; side++) begin
+        int producer_port;
+        producer_port = (home + 1 + 2 * side) % 4;
+        for (int entry = 0; entry < 16; entry++) begin
+          isq_op producer;
+          isq_op dependent;
+          producer = make(producer_port, -1, -1, 1'b1);
+          producer.reserve_delay = 8;
+          producer.expected_extra = 0;
+          if (side == 0)
+            dependent = make(home, int'(producer.dst_tag));
+          else
+            dependent = make(home, -1, int'(producer.dst_tag));
+          dependent.expected_extra = 0;
+          send_now(producer, dependent);
+        end
+        end_scenario();
+      end
+    end
+  endtask
+
   // Read one bank twice against a rival
   task same_bank_pair();
     $display("directed: two reads of one bank");
@@ -746,6 +774,7 @@ class isq_bench;
     idle(8);
     bypass_matrix();
     dependent_arrival();
+    long_pick_dependents();
     same_bank_pair();
     same_bank_reserve();
     stale_group_dependents();

@@ -1,0 +1,244 @@
+Daylesford-ISQ verification
+===========================
+
+The block ``isq`` is verified by one self-checking testbench, ``isq_tb``. It
+plays rename on the dispatch link and the execution cluster on the issue and
+writeback ports, and a reference model checks every output in every cycle. The
+model is written from the *Daylesford-ISQ specification* and the
+*Daylesford-ISQ interface*, not from the RTL. The testbench instantiates the
+design once, as ``dut``, and reads nothing inside it, so the same runs serve
+the RTL and the netlists.
+
+The testbench
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Contents
+   * - ``isq_tb``
+     - Clock (``+period_ns``, 1.176 by default) and the design. It copies the
+       bench's inputs to the design a quarter period after each falling edge.
+   * - ``isq_bench``
+     - The sequences of every run, the pin driver and the run's verdict.
+   * - ``isq_ref_model``
+     - The reference model: settings, steering, register values, the expected
+       operand or bypass code of each op, and its expected issue cycle where a
+       sequence states it.
+   * - ``isq_rename``
+     - Free list and register state of rename. It keeps the reuse rule of the
+       specification (*Writebacks and long ops*), and the model flags any group
+       that breaks it as a ``stimulus:`` error.
+   * - ``isq_cluster``
+     - Returns one-cycle results one cycle after issue, reserves and returns
+       long results, and writes registers on free writeback slots.
+   * - ``isq_random``
+     - A generator of its own, so that Verilator and the simulator draw the
+       same stimulus from the same seed.
+
+Every run checks the following in every cycle:
+
+* every op issues exactly once, on the port that the steering rules give, with
+  its own payload and destination;
+* every operand holds its producer's result (a hash of the producer's payload
+  and operands), or the bypass code when ``iss_srcN_fwd`` is 1, and no op
+  issues before its producer or takes a long result from the bypass;
+* no one-cycle op issues on port *p* four cycles after ``wb_reserve[p]``, and no
+  writeback slot is used twice;
+* the ``iss_`` outputs hold while ``iss_valid`` is 0, and no control output is
+  unknown;
+* ``disp_ready`` fits one queue depth from 16 to 32 under the three-entry rule
+  of the interface, and ``disp_ready`` and ``iss_valid`` are 0 where the reset
+  cases say so.
+
+An op whose operands have been available for 200 cycles, 300 cycles without
+any issue while ops wait, or a run past 20,000 cycles fails the run. A run
+passes when its last line is ``BENCH PASS``. Each error prints a
+``BENCH FAIL`` line with the cycle and the op, and the run stops after 40.
+
+Running the testbench
+---------------------
+
+You run every entry of ``design.json`` under Verilator with the sign-off
+command, each check group with its own output folder::
+
+    signoff run signoff/isq.toml --only bench,coverage,mutants -j 4 --out build/signoff/NAME
+
+To repeat one run, build the bench files and the RTL of ``design.json`` with
+``verilator --binary --timing`` and the macro and cell models, and give the
+plusargs of the run. ``+verbose`` prints every group, issue and writeback. The
+same files and plusargs also run in the four-state simulator named in *Tools*
+(section Versions).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Plusargs
+     - Cycles
+     - What the run covers
+   * - ``+test=workload``
+     - 2,253
+     - Four chained ops a cycle, one for each port, each reading the previous
+       result of its port and now and then an older one or a preloaded
+       register. It prints the FIGURE lines and gives the activity for power.
+   * - ``+test=random +seed=1`` to ``3``
+     - 3,258 to 3,269
+     - Random groups with long ops, same-bank pairs, in-group dependents (even
+       seeds), packets and register writes, with two floods of slow long ops.
+   * - ``+test=directed_a``
+     - 4,737
+     - Operand paths and bypass codes for every pair of ports, dependents one
+       to eight cycles after their producer, in its group and around a long
+       writeback, dependents of long ops in every entry of every queue while
+       the long op is picked, two reads of one bank against a rival and
+       against ``wb_reserve``, dependents with the old value cached, and bank
+       starvation by two-read streams.
+   * - ``+test=directed_b``
+     - 11,068
+     - Reservations against one-cycle streams, victim slots under
+       first-in-first-out replacement with replays, age order after entries
+       are reused, chains, kills and replays through full queues at every
+       hold-off, and the age-out count across pauses.
+   * - ``+test=directed_c``
+     - 594
+     - Reuse after a dead long write, resets of two and three cycles in
+       mid-traffic with transfers around them, a long op across a reset, and
+       the arbiter pointer after a reset.
+   * - ``+test=config``
+     - 5,505
+     - Every setting: steering, pick preference, insertion and replacement
+       policies, replay hold-off, age-out limit, packet rules and cache slot
+       use, then random traffic with packets.
+   * - ``+test=reset +seed=4`` and ``5``
+     - 1,872 and 2,079
+     - Eight resets of two to six cycles in random traffic, with noise on the
+       writeback pins during reset and groups offered in the cycle before and
+       in the first cycle of each reset.
+
+The ten runs take about 2 s together under Verilator.
+
+FIGURE lines
+------------
+
+The workload run prints two figures, which the sign-off command records as
+``bench_issue_per_kcycle`` and ``bench_issue_latency_cycles`` and holds to the
+goals of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 15 15
+
+   * - Line
+     - Measured
+     - Goal
+     - Last result
+   * - ``FIGURE issue_per_kcycle``
+     - Ops issued per 1,000 cycles, over 2,000 cycles after 200 cycles of
+       warm-up
+     - at least 4,000
+     - 4,000
+   * - ``FIGURE issue_latency_cycles``
+     - Longest transfer-to-issue time of an op that was ready at transfer,
+       in the same window
+     - at most 6
+     - 5
+
+Coverage and mutants
+--------------------
+
+The coverage check runs every entry on the RTL and needs 90% of its lines and
+branches. The last run reached 100% of both (643 lines, 120 branches).
+
+The mutant check draws 30 mutants over all modules and 20 in control logic,
+and needs 26 and 14 of them caught by a failing or hanging run. The last run
+caught 29 of 30 and 19 of 20. One of the earlier survivors forced the
+select-match of one queue entry to ignore ``select_valid``, so that a waiting
+source woke on any tag that its wake port offered to the compare. That tag is
+offered without a broadcast when the port picks a long op, in the first cycle
+of a two-read op and when the bank grant is lost. ``directed_a`` now parks a
+dependent of a long op in each of the 16 entries of every queue, on each
+source, in the cycle in which the long op is picked. The mutant wakes it with
+age 1, and it issues with a forwarded operand from the long op.
+
+Two mutants survive because they change nothing at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Mutant
+     - Why no run can catch it
+     - Shown by
+   * - Read enable of the bank 1 macro stuck at 1
+     - The macro then reads in every cycle, but its data is taken only in the
+       cycle after a read that the operand stage asked for: by the operand
+       multiplexer of an op that issues, or into the first-operand register
+       of a two-read op. The forced reads are never used.
+     - Proof that each queue asks for a bank read of every source that takes
+       its operand from a bank, and proof that the operand stage takes bank
+       data only in the cycle after a read of that bank.
+   * - Hold-off count of entry 13 of port 3 loaded on every read, not only on
+       a cancel
+     - An op that is not cancelled frees its entry in that cycle. The count of
+       an invalid entry reaches nothing but the candidate flag, which the
+       valid bit masks, and the allocation that makes the entry valid again
+       clears the count.
+     - Proof that the queue and its mutated copy keep every register equal,
+       the count of entry 13 only while the entry is valid, and proof that
+       the count under the mutated rule equals the real count while the
+       entry is valid.
+
+What was run
+------------
+
+All ten runs pass on the RTL under Verilator and in the four-state simulator.
+The last sign-off run of bench, coverage and mutants passed all three checks.
+
+The mutants were also applied by hand to copies of the RTL. With the
+select-match mutant, ``directed_a`` fails under Verilator and in the four-state
+simulator, and the other nine runs pass under Verilator. Four more copies, with
+the mutant in other entries, ports and sources, also fail ``directed_a``. With
+either surviving mutant, all ten runs pass under Verilator.
+
+The proofs ran in SymbiYosys on small wrappers of one queue or of the operand
+stage, from all-zero registers with ``scan_en`` at 0, as the mutant check
+starts. The clock gates were modelled as latch cells, except in the
+state-by-state comparison of the two queues, where each gated register was
+written as a register with its gate's enable. The RTL's own concurrent
+assertions were left out, because the reader does not take them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 32
+
+   * - Proof
+     - Engine
+     - Result
+   * - Queue asks for the bank reads of its selected op
+     - abc pdr
+     - passed in 20 s
+   * - Operand stage takes bank data only after a read
+     - smtbmc z3
+     - passed by induction in 2 s
+   * - Queue against its copy with the hold-off mutant, register by register
+     - smtbmc z3
+     - passed by induction of depth 1 in 9.5 minutes
+   * - Hold-off count under the mutated rule against the real one
+     - abc pdr
+     - passed in 4 s
+
+Each proof was also seen to fail on a bad input: a queue that computes the
+bank request from the old age, the operand stage without the queues'
+guarantee, a queue copy that loses the hold-off of entry 0, and a count under
+the wrong rule. A comparison of the two queues at their outputs alone, on abc
+pdr, did not finish in 23 minutes and was stopped.
+
+The proof wrappers were run by hand and are not part of the repository. The
+testbench was not run on the netlists in this round, and the gate-level runs
+of the sign-off command were not repeated.
