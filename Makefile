@@ -277,14 +277,16 @@ LAYOUT_CHECKS := check-gds-layers check-grid-share check-slvt check-scan-shift c
 layout-checks: $(FLOW)/final.gds $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef
 	$(MAKE) --no-print-directory $(LAYOUT_CHECKS)
 
-# Whole sign-off after the layout and the project checks
+# Whole sign-off after the layout and the project checks. SIGNOFF_FLAGS can
+# add --record or --release.
+SIGNOFF_FLAGS ?=
 SIGNOFF_INPUTS := $(NETLIST) $(FLOW)/final.def $(FLOW)/final.gds $(MACRO_POWER_VIEWS)
 
 # The views that sign-off holds to their committed copies
 REBUILT_VIEWS := $(VIEWS)/$(TOP).lef $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
 
 signoff: layout-checks $(SIGNOFF_INPUTS) $(REBUILT_VIEWS)
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/full
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS)
 
 # Timing and electrical checks alone, for use between layouts
 signoff-slack: $(SIGNOFF_INPUTS)
@@ -300,7 +302,11 @@ ir-strap-ends: export FEED_CONFIG := $(STRAP_END_CONFIG)
 ir-strap-ends: export FEED_BASE_CONFIG := signoff/$(TOP).toml
 ir-strap-ends: $(SIGNOFF_INPUTS)
 	$(call run_script,scripts/strap_end_feed.tcl,$(BUILD)/feed/strap_end_feed.log)
-	signoff run $(STRAP_END_CONFIG) -j $(THREADS) --only ir --out $(BUILD)/signoff/ir-strap-ends
+	@echo "ir-strap-ends: the drop is a figure for the chip, so a verdict of FAIL is expected"
+	signoff run $(STRAP_END_CONFIG) -j $(THREADS) --only ir --out $(BUILD)/signoff/ir-strap-ends \
+	    || test $$? -eq 1
+	@grep -E '"name": "drop/' $(BUILD)/signoff/ir-strap-ends/report.json > /dev/null \
+	    || { echo "ir-strap-ends: FAIL, no drop figure in the report"; exit 1; }
 
 clean-flow:
 	rm -rf $(BUILD)/stack $(BUILD)/synth $(FLOW) $(VIEWS) $(BUILD)/macros

@@ -549,10 +549,11 @@ tracks, narrower straps are the first place to find them.
 
 The kit's width table for M7 ends at 0.544 um, so the straps cannot be made
 wider. The last case would leave no margin for the macro estimates and would
-take the M6 and M7 tracks that the east buses need. The grid of this block fed
-only at the strap ends drops 16.2% on VDD and 12.6% on VSS (run 07), and the
-integration notes give that figure as the drop that such a chip connection
-would add.
+take the M6 and M7 tracks that the east buses need. The present grid fed only
+at the strap ends drops 11.1% on VDD and 10.3% on VSS (run 08, ``make
+ir-strap-ends``), against 16.2% and 12.6% for the grid of run 07. The
+integration notes give that figure as what such a chip connection would
+give.
 
 Sizes and margins
 -----------------

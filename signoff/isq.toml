@@ -2,9 +2,11 @@
 include = "signoff/isq.limits.toml"
 design = "design.json"
 
-# The timing audit traces each of the 1,732 ports twice, which takes about
-# 85 minutes a mode on one core. A patience of 6 lets each tool run two hours.
-patience = 6
+# The timing audit traces each of the 1,732 ports before and after the clock
+# tree, one openroad session for each mode, which took about 110 minutes a
+# mode on a loaded machine (run 09). A patience of 12 lets each tool run four
+# hours, twice that.
+patience = 12
 
 [files]
 synth = "build/synth/isq_synth.v"
