@@ -73,7 +73,10 @@ equiv-ci: $(FLOW)/global_place.odb $(EQUIV)/reference.v $(EQUIV)/netlist.v
 	@$(call run_checker,job.yaml,check.out); \
 	if [ $$status -eq 0 ]; then echo "equiv: PASS"; else echo "equiv: FAIL, exit $$status"; exit 1; fi
 
-# Make the check fail on a copy of the netlist with one AND gate turned into an OR
+# Make the check fail on a copy of the netlist with one AND gate turned into an
+# OR. Under the strict reading of x the checker may end without an answer
+# (exit 2) rather than with a difference (exit 1); equiv-ci passes only on
+# exit 0, so either refuses the netlist.
 equiv-selftest: $(EQUIV)/reference.v $(EQUIV)/netlist.v
 	@sed -E '0,/^ AND2x2_(ASAP7_75t_[A-Z]+) /s// OR2x2_\1 /' $(EQUIV)/netlist.v > $(EQUIV)/selftest_netlist.v
 	@if diff $(EQUIV)/netlist.v $(EQUIV)/selftest_netlist.v > $(EQUIV)/selftest.diff; then \
@@ -82,5 +85,6 @@ equiv-selftest: $(EQUIV)/reference.v $(EQUIV)/netlist.v
 	@sed -n -e 's/^< */equiv self-test: was /p' -e 's/^> */equiv self-test: now /p' $(EQUIV)/selftest.diff
 	$(call write_job,selftest_job.yaml,selftest_netlist.v)
 	@$(call run_checker,selftest_job.yaml,selftest.out); \
-	if [ $$status -eq 1 ]; then echo "equiv self-test: PASS, the changed netlist was refused"; \
-	else echo "equiv self-test: FAIL, exit $$status where 1 was expected"; exit 1; fi
+	if [ $$status -eq 1 ] || [ $$status -eq 2 ]; then \
+	    echo "equiv self-test: PASS, the changed netlist was refused (exit $$status)"; \
+	else echo "equiv self-test: FAIL, exit $$status where 1 or 2 was expected"; exit 1; fi
