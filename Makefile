@@ -107,6 +107,10 @@ $(eval $(call stage,global_place,$(FLOW)/scan_stitch.odb))
 $(eval $(call stage,place,$(FLOW)/global_place.odb))
 
 floorplan: $(FLOW)/grid.odb
+
+# The grid stage writes the finished floorplan beside its database
+$(FLOORPLAN_DEF): $(FLOW)/grid.odb
+	@test -f $@ || { echo "$@ was not written by the grid stage"; exit 1; }
 place: $(FLOW)/place.odb
 
 # Clock tree, repair, routing, the ECO on the routed design, and fill
@@ -270,11 +274,11 @@ ci-early: $(FLOW)/global_place.odb $(MACRO_POWER_VIEWS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW)/global_place.def --out $(BUILD)/signoff/ci-early
 
 # Project checks on the final layout and netlist
-LAYOUT_CHECKS := check-gds-layers check-grid-share check-slvt check-scan-shift check-reset-x \
-	check-clock-insertion
+LAYOUT_CHECKS := check-gds-layers check-grid-share check-slvt check-utilization check-scan-shift \
+	check-reset-x check-clock-insertion
 # The checks take their inputs by variable, so that their self-tests can point
 # them at bad inputs without rebuilding the layout.
-layout-checks: $(FLOW)/final.gds $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef
+layout-checks: $(FLOW)/final.gds $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef $(FLOORPLAN_DEF)
 	$(MAKE) --no-print-directory $(LAYOUT_CHECKS)
 
 # Whole sign-off after the layout and the project checks. SIGNOFF_FLAGS can
