@@ -26,6 +26,7 @@ FLOW_SOURCES := flow/common.tcl flow/settings.tcl flow/tracks.tcl $(SDC_FILES)
 include tools/flow.mk
 include tools/equiv.mk
 include model/model.mk
+include tests/formal/formal.mk
 
 # Project checks of the layout, netlist, scan and reset
 FLOORPLAN_DEF := $(FLOW)/grid.def

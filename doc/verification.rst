@@ -181,8 +181,9 @@ Two mutants survive because they change nothing at the ports.
        multiplexer of an op that issues, or into the first-operand register
        of a two-read op. The forced reads are never used.
      - Proof that each queue asks for a bank read of every source that takes
-       its operand from a bank, and proof that the operand stage takes bank
-       data only in the cycle after a read of that bank.
+       its operand from a bank (``queue``), and proof that the operand stage
+       takes bank data only in the cycle after a read of that bank
+       (``operand``).
    * - Hold-off count of entry 13 of port 3 loaded on every read, not only on
        a cancel
      - An op that is not cancelled frees its entry in that cycle. The count of
@@ -190,9 +191,85 @@ Two mutants survive because they change nothing at the ports.
        valid bit masks, and the allocation that makes the entry valid again
        clears the count.
      - Proof that the queue and its mutated copy keep every register equal,
-       the count of entry 13 only while the entry is valid, and proof that
-       the count under the mutated rule equals the real count while the
-       entry is valid.
+       the count of entry 13 only while the entry is valid (``state``), and
+       proof that the count under the mutated rule equals the real count
+       while the entry is valid (``count``).
+
+Proofs of the surviving mutants
+-------------------------------
+
+The proofs are SymbiYosys jobs in ``tests/formal``, on small wrappers of one
+queue or of the operand stage. Every proof starts from all-zero registers with
+``scan_en`` at 0, as the mutant check does, and models the clock gate cell as
+a latch. The SystemVerilog reader of the proofs rejects the concurrent
+assertions of the queue. ``derive_rtl.py`` therefore writes copies of
+``rtl/isq_queue.sv`` without them into ``build/formal/rtl``, together with the
+mutated queue and the wrong queues of two bad inputs. It stops with an error
+if a text that it edits is not found exactly once, so that a change to the
+queue cannot leave a copy unedited. Every solver call goes to ABC or Z3, the
+replay of counterexample traces included.
+
+You run every proof and every bad input with::
+
+    make mutant-proofs
+
+The target is not part of ``make ci``. It derives the copies, runs the eight
+tasks one at a time and prints each verdict. It fails if a tool is missing, a
+proof is not proven, a bad input is not refuted, or a task runs past its limit
+of 10 minutes. The logs and traces are left in ``build/formal``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 18 18
+
+   * - Job and task
+     - What it shows
+     - Engine
+     - Last run
+   * - ``bank_read.sby queue``
+     - The queue asks for the bank reads of its selected op.
+     - abc pdr
+     - proven in 24 s
+   * - ``bank_read.sby queue_bad``
+     - The same proof on a queue that takes the bank need from the old age.
+     - abc pdr
+     - failed in 9 s
+   * - ``bank_read.sby operand``
+     - The operand stage takes bank data only in the cycle after a read of
+       that bank, given the queues' bank requests.
+     - smtbmc z3
+     - proven by induction in 4 s
+   * - ``bank_read.sby operand_bad``
+     - The same proof without the queues' bank requests.
+     - smtbmc z3
+     - failed in 1 s
+   * - ``holdoff.sby state``
+     - The queue and its copy with the hold-off mutant keep every register
+       and output equal, the count of entry 13 only while it is valid.
+     - abc scorr, then pdr
+     - proven in 21 s
+   * - ``holdoff.sby state_bad``
+     - The same proof on a copy that loses the hold-off of entry 0.
+     - abc scorr, then pdr
+     - failed in 118 s
+   * - ``holdoff.sby count``
+     - The count of entry 13 under the mutated rule equals the real count
+       while the entry is valid.
+     - abc pdr
+     - proven in 6 s
+   * - ``holdoff.sby count_bad``
+     - The same proof with the count loaded only on reads without a cancel,
+       on entry 0.
+     - abc pdr
+     - failed in 11 s
+
+The register-by-register comparison runs ABC's signal correspondence
+(``scorr``) ahead of PDR. It proves and merges the signals that are equal in
+the two copies, which leaves PDR a constant output. PDR alone was stopped
+without a result after 18 minutes, and induction of depth 1 on smtbmc z3 took
+9.5 minutes. The bad input of the count uses entry 0, because a wrong count of
+entry 13 is reached only after the 13 lower entries are filled, and PDR took
+14 minutes to find it there.
 
 What was run
 ------------
@@ -206,39 +283,11 @@ simulator, and the other nine runs pass under Verilator. Four more copies, with
 the mutant in other entries, ports and sources, also fail ``directed_a``. With
 either surviving mutant, all ten runs pass under Verilator.
 
-The proofs ran in SymbiYosys on small wrappers of one queue or of the operand
-stage, from all-zero registers with ``scan_en`` at 0, as the mutant check
-starts. The clock gates were modelled as latch cells, except in the
-state-by-state comparison of the two queues, where each gated register was
-written as a register with its gate's enable. The RTL's own concurrent
-assertions were left out, because the reader does not take them.
+``make mutant-proofs`` passed in 3 minutes 15 seconds, with the times given in
+the table above. The four proofs were proven and the four bad inputs failed.
+Two earlier runs of the same proofs took 2 minutes 38 seconds and 3 minutes 18
+seconds. A comparison of the two queues at their outputs alone, on abc pdr,
+did not finish in 23 minutes and is not kept.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 22 32
-
-   * - Proof
-     - Engine
-     - Result
-   * - Queue asks for the bank reads of its selected op
-     - abc pdr
-     - passed in 20 s
-   * - Operand stage takes bank data only after a read
-     - smtbmc z3
-     - passed by induction in 2 s
-   * - Queue against its copy with the hold-off mutant, register by register
-     - smtbmc z3
-     - passed by induction of depth 1 in 9.5 minutes
-   * - Hold-off count under the mutated rule against the real one
-     - abc pdr
-     - passed in 4 s
-
-Each proof was also seen to fail on a bad input: a queue that computes the
-bank request from the old age, the operand stage without the queues'
-guarantee, a queue copy that loses the hold-off of entry 0, and a count under
-the wrong rule. A comparison of the two queues at their outputs alone, on abc
-pdr, did not finish in 23 minutes and was stopped.
-
-The proof wrappers were run by hand and are not part of the repository. The
-testbench was not run on the netlists in this round, and the gate-level runs
-of the sign-off command were not repeated.
+The testbench was not run on the netlists in this round, and the gate-level
+runs of the sign-off command were not repeated.
