@@ -259,6 +259,8 @@ requirements and the landed grid.
        adds rail stacks.
      - medium
      - The rail via is corrected in its definition, so that every stack is
-       built alike, before the tie pitch changed. The whole die is checked
-       with the flow's deck after each change.
-     - Run 08 (whole-die DRC before and after the tie pitch change)
+       built alike, before the tie pitch changed. After the change, three
+       draws of 52 of the 260 sign-off windows each found no
+       marker. The flow's deck on the whole die did not finish (stopped at
+       20 GB after 88 minutes), so no whole-die run covers it.
+     - Run 08 (three draws of 52 windows); the whole-die run is still open

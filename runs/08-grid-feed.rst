@@ -118,5 +118,11 @@ for a chip that meets the straps only at the block's north and south edges.
 Not checked in this run: the bench, coverage, mutants and gate-level
 simulation (the testbench was being changed beside it), and the constraint
 audit (clocks, sdc, constrained, exceptions), whose time was measured in run
-09. The DRC deck of the flow was started on the whole die of this GDS; its
-result is given in run 10.
+09.
+
+Two more draws of the sign-off's DRC windows on this GDS (``--only drc``
+with ``--seed 2`` and ``--seed 3``, 52 windows each) passed, with no marker
+beyond the rules that stock blocks break. The flow's DRC deck was also
+started on the whole die. It had not passed the front-end rule ACTIVE.S.2A
+after 88 minutes and held 20 GB, and it was stopped before it reached the
+metal and via rules, so no whole-die DRC was run.

@@ -2,7 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow on the RTL of the commit named (runs 03 and 04
-were steps towards that commit). Up to placement, timing is at the slow corner
+were steps towards that commit). From run 08 on, the RTL is the frozen one of
+commit 1356fe1, and the commit named is that of the flow and the sign-off
+configuration. Up to placement, timing is at the slow corner
 (SS, 0.63 V, 100 C) with ideal clocks, scan flops, clock gates, 5% derates,
 35 ps of setup uncertainty and the 10% derate on the typical-only macros. From
 run 06 on, the figures are the sign-off's, on the extracted layout with the
@@ -93,3 +95,23 @@ the latest run are in signoff.csv.
      - 6
      - 72,917
      - 10,142
+   * - :doc:`08-grid-feed`
+     - 20882d6
+     - GDS, sign-off without the function checks and the audit
+     - +58.1
+     - 0.0
+     - +7.0
+     - 0
+     - 0 (52 windows)
+     - 73,631
+     - 10,046
+   * - :doc:`09-clean-signoff`
+     - 20882d6
+     - GDS, whole sign-off from a clean checkout: SIGNOFF PASS
+     - +58.1
+     - 0.0
+     - +7.0
+     - 0
+     - 0 (52 windows)
+     - 73,631
+     - 10,046

@@ -3,9 +3,10 @@ include = "signoff/isq.limits.toml"
 design = "design.json"
 
 # The timing audit traces each of the 1,732 ports before and after the clock
-# tree, one openroad session for each mode, which took about 110 minutes a
-# mode on a loaded machine (run 09). A patience of 12 lets each tool run four
-# hours, twice that.
+# tree, one openroad session for each mode. It took 65 minutes for func and 60
+# for shift on a machine that ran other jobs beside it (run 09), and stopped at
+# a 60-minute time-out in run 06. A patience of 12 lets each tool run four
+# hours.
 patience = 12
 
 [files]

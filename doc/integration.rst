@@ -1,0 +1,613 @@
+Daylesford-ISQ integration notes
+================================
+
+The block ``isq`` is the integer issue scheduler of one big core, hardened as
+one flat level on ASAP7 with the metal stack cut to M1 to M7. It runs at 850
+MHz, takes renamed micro-ops from rename on its west edge, issues them with
+their operands to the ALUs on its east edge, and takes the results back on the
+same edge. The die is 127.602 x 191.430 um. The layout of run 08 (RTL of commit
+1356fe1, the RTL freeze) holds 73,631 placed cells besides taps and fill, and
+twelve register-file macros.
+
+These notes tell you what you receive and what the block expects from the chip
+around it. The behaviour at the ports is in the *Daylesford-ISQ interface*, and
+the design behind it in the *Daylesford-ISQ specification*. The block signed
+off in run 09. What was not checked is listed at the end.
+
+What you receive
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - View
+     - File after the build
+     - Contents
+   * - Layout
+     - ``build/views/isq.gds``
+     - Top cell ``isq``, with the kit's cell layouts merged in and the
+       macros as empty cells. Nothing lies above M7 (run 09).
+   * - Abstract
+     - ``build/views/isq.lef``
+     - Outline, all signal pins, the M7 supply straps as the VDD and VSS
+       pins, and obstructions on M1 to M7 over the whole outline.
+   * - Timing models
+     - ``build/views/isq_slow.lib``, ``isq_typical.lib``, ``isq_fast.lib``
+     - One Liberty cell ``isq`` for each corner.
+   * - Netlist
+     - ``build/views/isq.v``
+     - Verilog of the final layout without fill cells.
+   * - Parasitics
+     - ``build/views/isq_slow.spef``, ``isq_typical.spef``, ``isq_fast.spef``
+     - Extracted from the final layout. The kit has one set of RC rules, so
+       the three files are equal.
+   * - Constraints
+     - ``build/views/isq_func.sdc``, ``isq_shift.sdc``
+     - One file for each mode, as the timer holds it after reading the
+       block's constraints, with the port budgets as numbers and no file
+       sourced.
+   * - Reduced stack
+     - ``scripts/make_stack.tcl``
+     - The script that derives the M1 to M7 technology LEF from the kit's
+       own.
+   * - Scan order
+     - ``build/flow/scan_stitch.chains.tsv``
+     - Chain, position and instance of each scan flop.
+
+All these files are rebuilt from the repository, and nothing under ``build/``
+is kept. ``make views`` takes the design through the flow as far as it needs
+and writes the files in ``build/views/`` from the final database, and
+``make stack`` derives the technology LEF alone. ``make views-commit`` copies
+the abstract and the three timing models into the folder ``views/`` of the
+repository. The README lists what the build needs.
+
+Outline and pins
+----------------
+
+The die is 127.602 x 191.430 um with its origin at the lower-left corner, and
+the core lies 2.16 um inside each edge. Each signal pin is a rectangle of 0.024
+x 0.084 um that touches the die edge, centred on a track of its layer.
+Coordinates below are pin centres in run 08's layout, in um from the origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 8 10 36
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+     - Spacing
+   * - West
+     - all ``disp_`` ports
+     - M4
+     - 489
+     - 0.336 or 0.384 um (seven or eight M4 tracks of 0.048 um)
+   * - East
+     - all ``iss_`` and ``wb_`` ports
+     - M4
+     - 1,224
+     - 0.144 or 0.192 um (three or four M4 tracks)
+   * - South
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``clk``, ``rst_n``
+     - M5
+     - 19
+     - as listed under Scan chains
+
+The west and east edges each hold one band for each dispatch lane or issue
+port, lane or port 0 at the north end. ``disp_ready`` stands alone on the west
+edge at y = 95.724 um, between the bands of lanes 1 and 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane or port
+     - West, dispatch lane (y)
+     - East, issue (y)
+     - East, writeback (y)
+   * - 0
+     - 143.676 to 188.076
+     - 154.380 to 188.220
+     - 143.580 to 154.236
+   * - 1
+     - 96.876 to 141.324
+     - 107.628 to 141.420
+     - 96.780 to 107.484
+   * - 2
+     - 50.124 to 94.524
+     - 60.828 to 94.620
+     - 50.028 to 60.684
+   * - 3
+     - 3.324 to 47.772
+     - 14.076 to 47.868
+     - 3.228 to 13.932
+
+Within a dispatch band the pins run from north to south in this order:
+``disp_valid``, ``disp_kind``, ``disp_long``, ``disp_dst_valid``,
+``disp_dst_tag``, ``disp_src0_valid``, ``disp_src0_tag``, ``disp_src1_valid``,
+``disp_src1_tag`` and ``disp_payload``, each bus from its highest bit. An east
+band holds ``iss_valid``, ``iss_dst_valid``, ``iss_dst_tag``, ``iss_src0_fwd``,
+``iss_src1_fwd``, ``iss_payload``, ``iss_src0_data`` and ``iss_src1_data``, and
+below them ``wb_valid``, ``wb_reserve``, ``wb_tag`` and ``wb_data``, in the
+same way.
+
+The abstract lists the pins in the order of the port table in the
+*Daylesford-ISQ interface*, section "Ports", each bus from bit 0 up, with VDD
+and VSS last. The netlist's module header has the same order. Because the
+abstract obstructs M1 to M7 over the whole outline, none of your wires can
+cross the block, and all connections are made at pins.
+
+Clock and modes
+---------------
+
+The block has one clock, ``clk``, and nothing asynchronous. It is timed in two
+modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``func``
+     - held at 0
+     - 1176 ps (850 MHz)
+     - 35 ps
+     - 10 ps
+   * - ``shift``
+     - held at 1
+     - 10 ns (100 MHz)
+     - 35 ps
+     - 10 ps
+
+Both modes carry 5% derates on cells and wires, early and late, and 10% on the
+register-file macros. Setup and hold are timed at the slow corner (SS, 0.63 V,
+100 C) and at the fast corner (FF, 0.77 V, 0 C). The typical corner (TT, 0.7 V,
+25 C) serves a timing model and the power analysis. In run 08 the block met
+setup with +58.1 ps in ``func`` and +5.72 ns in ``shift`` at the slow corner,
+and hold with +7.0 ps at the fast corner.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each budget is the delay outside the block, counted from the mean clock arrival
+at the block's registers at each corner. The minimum delay outside is 0 ps on
+all ports. The block's sign-off drives each input with ``BUFx2_ASAP7_75t_R``
+and loads each output with 3 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Modes
+     - Outside
+     - Left inside the period
+   * - ``disp_`` inputs
+     - in
+     - both
+     - 530 ps
+     - 646 ps
+   * - ``disp_ready``
+     - out
+     - both
+     - 530 ps
+     - 646 ps
+   * - ``wb_valid``, ``wb_tag``, ``wb_data``, ``wb_reserve``
+     - in
+     - both
+     - 640 ps
+     - 536 ps
+   * - all ``iss_`` ports
+     - out
+     - both
+     - 470 ps
+     - 706 ps
+   * - ``rst_n``
+     - in
+     - both
+     - 400 ps
+     - 776 ps
+   * - ``scan_en``
+     - in
+     - layout only
+     - 300 ps
+     - 876 ps
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``func``
+     - 300 ps
+     - 876 ps
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``shift``
+     - 4 ns
+     - 6 ns of the 10 ns period
+
+In mode ``shift`` the functional ports keep their budgets against the 10 ns
+clock.
+
+Timing model
+~~~~~~~~~~~~
+
+Each model holds the setup and hold arcs of each input against the rising edge
+of ``clk``, the clock-to-output arc of each output, the minimum period and
+pulse width of ``clk``, and the block's clock insertion delay as its minimum
+and maximum clock tree path. It is written from the functional constraints with
+the clock tree propagated. Each corner's model is written in a session that
+holds that corner's libraries alone, because a session with several corners
+gives all models the slow clock-to-output delays, which hides hold misses at
+the chip. The constraints are read without their driving cells, to avoid
+counting the driving cell of ``clk`` into each arc, which would make hold look
+better at the chip than it is.
+
+The arcs count from the ``clk`` pin and contain the insertion delay. The
+budgets count from the mean clock arrival at the registers, which is the
+``clk`` pin plus the mean insertion delay from the pin (last column of the
+table below). The constraints of each mode name the register whose arrival lies
+nearest that mean at all three corners as the reference of each budget
+(``-reference_pin``). If your tree delivers ``clk`` to the block that much
+ahead of the registers that it exchanges data with, a path that meets the
+block's budget also meets the model's arc.
+
+``make views`` times each model port by port under the budgets at its corner
+and compares it with the flat block timed in the same way. Where the model as
+written reads hold on an input better than the flat block, it raises that
+input's hold constraint by the difference, rounded up to 0.5 ps. It stops if
+any port of the finished model is still more than 1 ps better than the flat
+block. The clock-to-output arcs are written without the 5% derates, while
+the setup and hold arcs contain them, so you must apply your own derates to
+the block's instance, as the comparison does. Without them the outputs read
+about 20 ps early at the slow corner (run 07's layout). With them the model's
+outputs are 11.0 to 12.0 ps slower than the flat block's at the slow corner,
+7.5 to 8.2 ps at the typical corner and 5.6 to 6.1 ps at the fast corner
+(run 09), because the flat block takes credit for the clock path that its
+registers share.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from the project's clock insertion check
+(``make check-clock-insertion``) on run 08's layout with its extracted
+parasitics, one corner a session, in mode ``func``. Each is the arrival of the
+rising edge at a clock pin, taken midway between its early and late arrival
+under the 5% derates. The flop columns cover the 8,529 scan flops, and the
+macro columns the 24 clock pins (``rclk`` and ``wclk``) of the twelve macros.
+The check reads the block's constraints as they stand, so its arrivals include
+the delay of the ``BUFx2_ASAP7_75t_R`` that they assume drives ``clk``. The
+timing models count from the ``clk`` pin without that driver. On run 07's
+layout the driver added about 14, 9 and 7 ps at the slow, typical and fast
+corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Flops, mean (ps)
+     - Flops, range (ps)
+     - Macros, mean (ps)
+     - Macros, range (ps)
+   * - slow
+     - 230.7
+     - 215.3 to 252.2
+     - 248.1
+     - 236.4 to 263.2
+   * - typical
+     - 171.7
+     - 160.6 to 185.9
+     - 183.7
+     - 175.9 to 193.5
+   * - fast
+     - 138.8
+     - 130.1 to 148.7
+     - 147.6
+     - 142.3 to 154.4
+
+The registers behind the dispatch, writeback, issue and ``scan_out`` ports lie
+within 21.5 ps of the mean at the flops at the slow corner, 14.2 ps at the
+typical corner and 9.9 ps at the fast corner. The widest group is the
+writeback capture registers.
+
+Supply
+------
+
+The supply pins are the M7 straps. VDD and VSS alternate every 4.32 um, so each
+net repeats every 8.64 um. M6 straps cross them every 8.64 um for each net and
+are joined to them by via arrays, but they are not pins. The M1 rails are tied
+down under every M7 strap of their net (every 8.64 um), through M5 tie straps
+of 0.12 um, and five more M5 tie straps stand beside rail ends at the macro
+columns and the core's east and west edges. The table gives run 08's grid, in
+um from the die's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Net
+     - Width
+     - Centre lines
+     - Extent
+   * - M7
+     - VSS
+     - 0.544 um
+     - x = 4.32 + 8.64 *k* um, *k* = 0 to 14 (15 straps)
+     - y = 2.151 to 189.279 um
+   * - M7
+     - VDD
+     - 0.544 um
+     - x = 8.64 + 8.64 *k* um, *k* = 0 to 13 (14 straps)
+     - y = 2.151 to 189.279 um
+   * - M6
+     - VSS
+     - 0.288 um
+     - y = 4.32 + 8.64 *k* um, *k* = 0 to 21
+     - x = 4.048 to 125.552 um
+   * - M6
+     - VDD
+     - 0.288 um
+     - y = 8.64 + 8.64 *k* um, *k* = 0 to 20
+     - x = 8.368 to 121.232 um
+   * - M5 (ties)
+     - VSS
+     - 0.12 um
+     - x = 4.32 + 8.64 *k* um, and 78.624 and 101.520 um
+     - the core's height, broken at the macros
+   * - M5 (ties)
+     - VDD
+     - 0.12 um
+     - x = 8.64 + 8.64 *k* um, and 2.592, 101.088 and 124.848 um
+     - the core's height, broken at the macros
+
+For your M6 and M7 grid to line up with the block's, give it the same pitch of
+8.64 um for each net and place the block's origin on a multiple of 8.64 um from
+your grid's origin, with your VDD straps at the multiples and your VSS straps
+halfway between. A multiple of 8.64 um is also a whole number of tracks on
+every layer and of 0.27 um rows, so the signal pins stay on your tracks. In run
+07 the straps and vias took 9.80% of the M6 tracks and 16.41% of the M7 tracks,
+against a limit of 30% each.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The block's limit of 3% of the supply on each rail is its own share of the
+chip's budget. It is measured from the block's M7 straps to its cells, with
+each strap held at the supply along its whole length. The drop in your grid up
+to the straps belongs to the chip and adds to the block's. You must therefore
+land your supply on the M7 straps along their length over the block, through
+your connection above M7, and not only where the straps end.
+
+Fed over the straps in this way, the block drops 1.37% on VDD and 1.06% on
+VSS (9.6 mV and 7.4 mV at 42.5 mW of workload power, run 08). A connection at
+the north and south ends of each strap alone would add the drop along the
+straps. Fed only there, with the feed points at both ends of all 29 straps,
+the block drops 11.05% on VDD and 10.28% on VSS from the feed points to its
+cells (77.4 mV and 72.0 mV, run 08), against its limit of 3%. These figures
+include the block's own share. ``make ir-strap-ends`` repeats that analysis on
+the current layout.
+
+Reduced metal stack
+-------------------
+
+The block uses M1 to M7 and has no geometry on V7, M8, V8, M9, V9 or Pad. You
+receive the script that makes the stack, not a technology LEF. It reads the
+kit's technology LEF (``asap7_tech_1x_201209.lef`` of the ASAP7 platform),
+removes those six layers and every via and via rule that names one of them
+(VIA78, VIA89, VIA9Pad, M8_M7, M9_M8 and Pad_M9), and keeps everything else, so
+that the kit's decks still apply. It then reads the result back and stops
+unless M7 is the top routing layer and no via or via rule names a removed
+layer. In run 09 the derived stack held 7 routing layers, 6 vias and 8 via
+rules. ``make stack`` writes it to ``build/stack/isq_tech.lef``, and
+``make check-stack-selftest`` shows the check refusing the broken stacks kept
+with the tests.
+
+The kit's track definitions name the removed layers, so the block's tracks come
+from the project's track script. The pins sit on these tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Track pitch (um)
+     - Offset (um)
+   * - M1
+     - vertical
+     - 0.036
+     - 0.009
+   * - M2
+     - horizontal
+     - seven tracks in each 0.270 row
+     - 0.045, 0.081, 0.117, 0.153, 0.189, 0.225, 0.270
+   * - M3
+     - vertical
+     - 0.036
+     - 0.009
+   * - M4
+     - horizontal
+     - 0.048
+     - 0.012
+   * - M5
+     - vertical
+     - 0.048
+     - 0.012
+   * - M6
+     - horizontal
+     - 0.064
+     - 0.016
+   * - M7
+     - vertical
+     - 0.064
+     - 0.016
+
+Scan chains
+-----------
+
+All flops are scan flops, in eight chains that shift at 100 MHz in mode
+``shift``. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``, and the last
+flop of each chain drives ``scan_out[i]`` through a buffer. The chains are
+stitched by location after a first placement. The flops are cut into eight
+vertical stripes of equal count, chain 0 in the west, and each chain climbs the
+west half of its stripe from the south edge and comes back down the east half,
+so that both its ends lie near its pins.
+
+The scan flop has only a QN output, so the data inverts at each stage, and
+inverters that timing repair placed on the scan paths invert it further. Take
+the polarity at each flop from the netlist, not from its position in the chain.
+The figures below were traced through run 09's netlist by the project's scan
+check, whose shift simulation passed all its patterns through all eight chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - ``scan_out`` against ``scan_in``
+     - ``scan_in`` at x (um)
+     - ``scan_out`` at x (um)
+   * - 0
+     - 1,066
+     - same polarity
+     - 8.844
+     - 10.860
+   * - 1
+     - 1,066
+     - same polarity
+     - 24.252
+     - 26.268
+   * - 2
+     - 1,066
+     - same polarity
+     - 39.708
+     - 41.676
+   * - 3
+     - 1,066
+     - same polarity
+     - 55.116
+     - 57.084
+   * - 4
+     - 1,066
+     - same polarity
+     - 70.524
+     - 72.492
+   * - 5
+     - 1,066
+     - same polarity
+     - 85.932
+     - 87.900
+   * - 6
+     - 1,066
+     - same polarity
+     - 101.340
+     - 103.308
+   * - 7
+     - 1,067
+     - inverted
+     - 116.748
+     - 118.716
+
+``scan_en``, ``clk`` and ``rst_n`` sit between chains 3 and 4, at x = 61.788,
+63.804 and 65.820 um. ``scan_en`` must come from a register of your test
+controller on ``clk``. It also opens all clock gates (their test enable), so
+the gated registers shift too. Each sign-off mode holds ``scan_en`` constant,
+so neither its rise into shift nor its fall into capture is timed there. The
+layout timed both at the 1176 ps clock with 300 ps outside, through a buffer
+tree of 460 buffers in 10 levels (run 08). A capture cycle with ``scan_en`` at
+0 is timed as mode ``func``.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``, and must come already
+synchronized from your reset controller. The block registers it once at its
+boundary, and the registered copy resets the logic one cycle after the pin. The
+pin also gates the ``disp_ready`` and ``iss_valid`` flops, so that neither port
+offers a transfer during the internal reset, and the flops that capture
+``wb_valid`` and ``wb_reserve``. The reset must last at least two cycles
+(*Daylesford-ISQ specification*, section "Reset").
+
+In the first cycle with ``rst_n`` at 1, ``disp_ready`` is 0, so a group that
+you offer then waits and is taken in the next cycle. A writeback in that first
+cycle is taken, and a reservation then keeps one-cycle ops off its port four
+cycles later. ``iss_valid`` stays 0 up to and including the second cycle with
+``rst_n`` at 1. The *Daylesford-ISQ interface*, section "Reset cases", gives
+all cases.
+
+Register-file macros
+--------------------
+
+The block holds four main-file banks (``fakeregfile_64x64``, 8.36 x 28.0 um)
+and eight payload macros (``fakeregfile_32x46``, 6.08 x 16.8 um) from the kit.
+Their pins and supply pins are on M4, and each has a halo of 1.728 um to the
+left and right and 1.08 um above and below. Both clock pins of a macro
+(``rclk`` and ``wclk``) are driven by one buffer hung on the register tree. The
+macros stand in run 08's layout as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Orientation
+     - Lower-left corner (um)
+   * - ``g_port[p].u_bank_ram.u_macro``
+     - ``fakeregfile_64x64``
+     - MY
+     - (90.612, 151.200), (90.612, 105.840), (90.612, 58.320), (90.612, 10.800)
+       for *p* = 0 to 3
+   * - ``g_port[p].u_payload_ram_hi.u_macro``
+     - ``fakeregfile_32x46``
+     - R0
+     - (81.054, 166.320), (81.054, 118.800), (81.054, 71.280), (81.054, 25.920)
+   * - ``g_port[p].u_payload_ram_lo.u_macro``
+     - ``fakeregfile_32x46``
+     - R0
+     - (81.054, 149.040), (81.054, 101.520), (81.054, 54.000), (81.054, 8.640)
+
+The kit gives these macros a typical Liberty view only. They are timed at all
+corners with that view under a 10% derate, so each timing figure of a path
+through a macro, and any figure of the timing models that rests on one, is an
+estimate. Their power is likewise an estimate. The power and IR analyses charge
+each bank 2.0 mW and each payload macro 1.0 mW, the specification's figures,
+and read a copy of the views without their clock energy of about 4.6 mW a
+macro. The kit's simulation models have other ports, so the project's own
+models stand in for them.
+
+The kit has no layout for either macro. The GDS holds each as an empty cell
+named after its master, and you must replace both cells with real layouts that
+match the kit's LEF of each master (outline, pins and supply pins). The block's
+DRC and LVS took the macros as their LEF pins.
+
+What was not checked
+--------------------
+
+The block signed off in run 09: a whole sign-off from a clean checkout of
+commit 20882d6 gave SIGNOFF PASS, and the project's own checks passed. What
+that rests on and what it leaves out is listed here.
+
+These were never checked:
+
+* DRC, LVS and timing with real macro layouts and views. Macro timing is
+  typical only, and macro power rests on the specification's estimates.
+* Flat timing of the block inside the chip. The timing models were compared
+  with the flat block alone, port by port at each corner.
+* Devices in LVS. ASAP7 has no LVS deck here, so the GDS's metal and vias were
+  traced to the cells' pins, and no device was extracted.
+* Sign-off's DRC reads 52 of the die's 260 windows and leaves out 14 rules
+  that stock blocks also break. Two more draws of 52 windows (run 08's layout,
+  seeds 2 and 3) found no other marker either. The flow's deck was also
+  started on the whole die and stopped after 88 minutes at 20 GB of memory,
+  before it reached the metal and via rules, so no whole-die DRC was run.
+* Antennas, because the kit has no antenna rules, and electromigration,
+  because the technology LEF has no current limits.
+* Separate parasitics for the slow and fast corners, since the kit has one set
+  of RC rules.
+* Glitch power, since the activity comes from a simulation without cell
+  delays.
+* Scan beyond shifting. Equivalence was proved with ``scan_en`` at 0 and the
+  scan outputs left out, the shift simulation was run on all eight chains,
+  and no test patterns were generated.
+* The supply connection of the chip above M7. The IR figure assumes that the
+  chip holds the M7 straps at the supply along their length.

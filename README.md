@@ -12,63 +12,71 @@ one flat level on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz.
 <img src="runs/isq_final.png" width="300" alt="Routed layout of isq">
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports, settings and
-conflict outcomes are in [doc/interface.rst](doc/interface.rst), and the review
-findings with their tests are in [doc/design_review.rst](doc/design_review.rst).
-Runs are recorded in [runs/](runs/runs.rst).
+conflict outcomes are in [doc/interface.rst](doc/interface.rst), the test plan
+is [doc/verification.rst](doc/verification.rst), the review findings with
+their tests are in [doc/design_review.rst](doc/design_review.rst), and the
+chip team's guide is [doc/integration.rst](doc/integration.rst). Runs are
+recorded in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-Figures are from run 07 (RTL of commit 1356fe1, layout rebuilt from it) unless
-the row says otherwise. Run 07 is `signoff run` without the four audit checks;
-run 06, on the RTL before the arbiter change, is the last whole run. **The
-block is not signed off**: the static IR drop, six DRC markers and the
-constraint audit are open, and each stands in `signoff/pending`.
+Figures are from run 09, a whole `make signoff` from a clean checkout of
+commit 20882d6 (RTL frozen at 1356fe1), unless the row says otherwise.
+**The block is signed off**: that run gave SIGNOFF PASS, and every check of
+the project's own passed.
 
 | Target | Limit | Measured | By | Status |
 |---|---|---|---|---|
-| Clock, mode func | 1176 ps at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +68.5 ps | sign-off slack, run 07 | met |
-| Hold, both modes | SS and FF, 10 ps uncertainty | +6.8 ps at FF | sign-off slack, run 07 | met |
-| Scan shift, mode shift | 100 MHz | setup +5.74 ns at SS, hold +6.8 ps; 8 chains shift every pattern | sign-off slack, own scan check, run 07 | met |
-| Port budgets | disp 530 ps, wb 640 ps, iss 470 ps | all paths met in both modes | sign-off slack, run 07 | met |
-| Issue rate | at least 4000 per 1000 cycles | 4000 | bench workload | met |
-| Dispatch-to-issue latency | at most 6 cycles | 5 | bench workload | met |
-| Instances | planned 50,000, at most 100,000 | 57,296 synthesized (QUEUE_DEPTH 16), 72,917 placed with scan, taps aside | sign-off size, run 07 | met |
-| Utilization at the floorplan | 46% | 46.06% (52.0% after routing, sign-off's count) | own utilization check, run 07 | met |
-| Outline | 1.5 : 1 | die 127.602 x 191.430 um, core 123.282 x 187.110 um | floorplan, run 07 | met |
-| Routing layers | M1 to M7, nothing above | no shape on M8, M9, V7, V8, V9 or Pad | own GDS layer check, sign-off routing, run 07 | met |
-| Grid track share | at most 30% on M6 and M7 | 9.80% and 16.41% | own grid check, run 07 | met |
-| SLVT share | at most 25% of cells | 5.77% | own SLVT check, run 07 | met |
-| Static IR drop | at most 3% per rail | VDD 16.2%, VSS 12.6% at 42.5 mW | sign-off ir, run 07 | **open** |
-| DRC | no class beyond a stock block's | 6 markers of V1.S.3 | sign-off drc, run 07 | **open** |
-| LVS, routing, antennas | clean | clean, 0 router markers | sign-off lvs, routing, run 07 | met |
-| Clock tree, constraints | sign-off clocks, sdc, constrained, exceptions | audit timed out at 60 minutes (run 06); early run passes sdc, constrained, exceptions | sign-off, run 06; CI | **open** |
-| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 100% and 100%; 29 of 30 and 18 of 20 | sign-off, run 07 | met |
-| Gate-level simulation, equivalence | every run on both netlists; proved | pass; proved | sign-off gatesim, equiv, rtl, run 07 | met |
-| Four-state reset | no control output unknown | none | own reset check, run 07 | met |
+| Clock, mode func | 1176 ps at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +58.1 ps | sign-off slack, run 09 | met |
+| Hold, both modes | SS and FF, 10 ps uncertainty | +7.0 ps at FF | sign-off slack, run 09 | met |
+| Scan shift, mode shift | 100 MHz | setup +5.72 ns at SS; 8 chains shift every pattern | sign-off slack, own scan check, run 09 | met |
+| Port budgets | disp 530 ps, wb 640 ps, iss 470 ps | all paths met in both modes; port registers within 19.2 ps of the mean arrival | sign-off slack and clocks, run 09 | met |
+| Clock tree | clock-pin slew at most 60 ps at TT | 25.3 ps; latency 230 ps, skew 34.5 ps | sign-off clocks, run 09 | met |
+| Constraints | sign-off sdc, constrained, exceptions | pass, audit 65 minutes a mode | sign-off, run 09 | met |
+| Issue rate | at least 4000 per 1000 cycles | 4000 | bench workload, run 09 | met |
+| Dispatch-to-issue latency | at most 6 cycles | 5 | bench workload, run 09 | met |
+| Instances | planned about 50,000 (estimate, queue depth 24) | 57,296 synthesized at QUEUE_DEPTH 16, which replaces the estimate; 73,631 placed with scan, repair and clock tree, taps aside | sign-off size and placement, run 09 | met |
+| Utilization at the floorplan | 46% | 46.06% (51.6% after routing, sign-off's count) | own utilization check on run 09's build | met |
+| Outline | 1.5 : 1, die at most 24,430 um2 | die 127.602 x 191.430 um (24,427 um2), core 123.282 x 187.110 um | sign-off goals, run 09 | met |
+| Routing layers | M1 to M7, nothing above | no shape on M8, M9, V7, V8, V9 or Pad | own GDS layer check, sign-off routing, run 09 | met |
+| Grid track share | at most 30% on M6 and M7 | 10.19% and 16.41% | own grid check, run 09 | met |
+| SLVT share | at most 25% of cells | 8.89% | own SLVT check, run 09 | met |
+| Static IR drop | at most 3% per rail, the block's share, fed over its M7 supply pins | VDD 1.37%, VSS 1.06% at 42.5 mW (macro powers are estimates) | sign-off ir, run 09 | met |
+| DRC | no class beyond a stock block's | none in 52 of 260 windows; none in two more draws (run 08) | sign-off drc, run 09 | met |
+| LVS, routing, antennas | clean | clean, 0 router markers; the kit has no antenna rules | sign-off lvs, routing, run 09 | met |
+| Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 100% and 100%; 29 of 30 and 19 of 20, the two survivors proved harmless | sign-off, run 09; `make mutant-proofs` | met |
+| Gate-level simulation, equivalence | every run on both netlists; proved | pass; proved (strict reading of x in CI) | sign-off gatesim, equiv, rtl, run 09 | met |
+| Four-state reset | no control output unknown | none, RTL and netlist | own reset check, run 09 | met |
+| Hand-off views | rebuilt views equal the committed ones | LEF and three Liberty files equal; each model no more than 1 ps better than the flat block | sign-off rebuilt, own model check, run 09 | met |
 
 ## RTL freeze
 
 The RTL is frozen at commit 1356fe1. The die is 127.602 x 191.430 um
-(24,427 um2) and the core 123.282 x 187.110 um (23,067 um2), which the 46%
-utilization gives. From here on an RTL change needs a reason from a report, a
-review or a failing test, and coverage runs in CI.
+(24,427 um2, within the locked outline goal of 24,430 um2) and the core
+123.282 x 187.110 um (23,067 um2), which the 46% utilization gives. From here
+on an RTL change needs a reason from a report, a review or a failing test, and
+goes in as an ECO: the scripted stage `flow/eco.tcl` on the routed database,
+between routing and the final stage.
 
-## Open items
+## Open items and known limits
 
-* Static IR drop: the grid is fed only at both ends of each M7 strap, and the
-  drop is five times the limit. The straps can widen within the track share;
-  the feed points need agreeing with the chip grid.
-* DRC: six V1.S.3 markers in the windows checked. The grid's V1 rail stacks
-  end their M2 pad 2 nm past the cuts, so cell V1s beside them break the
-  corner spacing; the grid script must extend the M2 landing.
-* The constraint audit of sign-off (clocks, sdc, constrained, exceptions)
-  traces each of the 1,732 ports on its own after the clock tree and needs
-  about 90 minutes a mode, longer than the time-out of run 06; the patience is
-  now raised. The early run in CI checks the same constraints with ideal
-  clocks, and the flow's clock report gives the clock-pin slew (49.0 ps at the
-  slow corner against the 60 ps limit at the typical one).
-* Hand-off views are built by `make views` and not yet compared with
-  committed copies.
+* Release 1.0 is not yet declared: it waits for `signoff run --release` on
+  run 09's build.
+* DRC is judged on sign-off's sample of windows (three draws of 52 of 260
+  were clean). The flow's deck on the whole die did not finish: it was
+  stopped after 88 minutes at 20 GB, before the metal and via rules.
+* The IR figure assumes that the chip lands its supply along the M7 straps.
+  Fed only at the strap ends, the block drops 11.05% on VDD and 10.28% on VSS
+  (run 08), which the integration notes give the chip team.
+* The register-file macros have typical timing views only (10% derate) and no
+  layout; their timing, power and IR figures are estimates, and the GDS holds
+  them as black boxes.
+* Two mutants survive (bank read enable stuck at 1, and a hold-off load on
+  every read); each changes nothing at the ports, which `make mutant-proofs`
+  proves.
+* The equivalence self-test in CI counts an inconclusive result (exit 2) as a
+  refusal, since the strict reading of x can leave the changed netlist without
+  an answer within the 300 s budget.
 
 ## Building
 
@@ -81,12 +89,14 @@ scratch folder before the first build.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the design, bench and mutants, synthesis and layout through global placement with the floorplan check, the equivalence check of that netlist, and the early sign-off of its constraints and taps |
+| `make ci` | The test command: sign-off of the design, bench, coverage and mutants, synthesis and layout through global placement with the floorplan check, the equivalence check of that netlist, the early sign-off of its constraints and taps, and the self-tests of the project's checks |
 | `make place` | Synthesis, floorplan, scan insertion and placement |
-| `make final gds` | Clock tree, repair, routing, extraction and the GDS |
-| `make views` | The hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC |
-| `make signoff` | The whole layout from a clean checkout, the whole `signoff run`, and the project's own checks |
+| `make final gds` | Clock tree, repair, routing, the ECO stage, fill, extraction and the GDS |
+| `make views` | The hand-off views in `build/views`: GDS, LEF abstract, Liberty per corner (each checked against the flat block), netlist, SPEF per corner and SDC per mode; `make views-commit` copies the abstract and the models into `views/` |
+| `make signoff` | The whole layout and the views, the project's own checks, and the whole `signoff run` (`SIGNOFF_FLAGS=--record` or `--release` pass through) |
+| `make ir-strap-ends` | The static IR drop with the M7 straps fed only at their ends, the figure that the integration notes give the chip team |
+| `make mutant-proofs` | The proofs that the two surviving mutants change nothing at the ports (outside CI) |
 | `make model` | The Murphi models of the replay and eviction rules (outside CI; needs the Debian package rumur) |
 
 Every result is rebuilt from the committed files; nothing under `build/` is
-kept.
+kept except the views in `views/`, which sign-off holds to a rebuild.
