@@ -287,10 +287,9 @@ layout-checks: $(FLOW)/final.gds $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final
 SIGNOFF_FLAGS ?=
 SIGNOFF_INPUTS := $(NETLIST) $(FLOW)/final.def $(FLOW)/final.gds $(MACRO_POWER_VIEWS)
 
-# The views that sign-off holds to their committed copies
-REBUILT_VIEWS := $(VIEWS)/$(TOP).lef $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
-
-signoff: layout-checks $(SIGNOFF_INPUTS) $(REBUILT_VIEWS)
+# Every hand-off view is built first, so that the rebuilt check compares the
+# abstract and models of this layout with their committed copies
+signoff: layout-checks $(SIGNOFF_INPUTS) views
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(BUILD)/signoff/full $(SIGNOFF_FLAGS)
 
 # Timing and electrical checks alone, for use between layouts
