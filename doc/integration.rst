@@ -584,8 +584,9 @@ What was not checked
 --------------------
 
 The block signed off in run 09: a whole sign-off from a clean checkout of
-commit 20882d6 gave SIGNOFF PASS, and the project's own checks passed. What
-that rests on and what it leaves out is listed here.
+commit 20882d6 gave SIGNOFF PASS, and the project's own checks passed. The
+release sign-off on the same build also passed (run 10), and that commit is
+release 1.0. What the sign-off leaves out is listed here.
 
 These were never checked:
 

@@ -115,3 +115,13 @@ the latest run are in signoff.csv.
      - 0 (52 windows)
      - 73,631
      - 10,046
+   * - :doc:`10-release`
+     - 20882d6
+     - release sign-off of run 09's build: SIGNOFF PASS
+     - +58.1
+     - 0.0
+     - +7.0
+     - 0
+     - 0 (52 windows)
+     - 73,631
+     - 10,046

@@ -49,6 +49,15 @@ the project's own passed.
 | Four-state reset | no control output unknown | none, RTL and netlist | own reset check, run 09 | met |
 | Hand-off views | rebuilt views equal the committed ones | LEF and three Liberty files equal; each model no more than 1 ps better than the flat block | sign-off rebuilt, own model check, run 09 | met |
 
+## Release 1.0
+
+Release 1.0 is commit 20882d6. A `make signoff` from a clean checkout of that
+commit gave SIGNOFF PASS with every own check passing (run 09), and
+`signoff run signoff/isq.toml --release` on the same build gave SIGNOFF PASS,
+30 checks passed, with the same figures (run 10). Nothing stands in
+`signoff/pending`. Later commits change documents, records and make targets,
+not the design, constraints, flow or sign-off settings.
+
 ## RTL freeze
 
 The RTL is frozen at commit 1356fe1. The die is 127.602 x 191.430 um
@@ -60,8 +69,6 @@ between routing and the final stage.
 
 ## Open items and known limits
 
-* Release 1.0 is not yet declared: it waits for `signoff run --release` on
-  run 09's build.
 * DRC is judged on sign-off's sample of windows (three draws of 52 of 260
   were clean). The flow's deck on the whole die did not finish: it was
   stopped after 88 minutes at 20 GB, before the metal and via rules.
