@@ -165,7 +165,7 @@ PORT_TABLE := doc/interface.rst
 views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(VIEW_MODES:%=$(VIEWS)/$(TOP)_%.sdc) \
 	$(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
 
-$(VIEWS)/views.sum: flow/views.tcl flow/corners.tcl scripts/compare_model.tcl scripts/checks/port_table.py \
+$(VIEWS)/views.sum: flow/views.tcl flow/corners.tcl scripts/compare_model.tcl scripts/liberty_hold.tcl scripts/checks/port_table.py \
 	$(FLOW_SOURCES) $(PORT_TABLE) $(FLOW)/final.odb $(FLOW)/final.spef $(FLOW)/final.v FORCE
 	$(stamp)
 

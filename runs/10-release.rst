@@ -19,9 +19,10 @@ item may stand open. It took 76 minutes, 52 of them in the constraint audit.
 Every figure equals run 09's, and the record check held them to
 ``runs/signoff.csv`` as run 09 wrote it. Commit 20882d6 is release 1.0 of the
 block. Later commits change documents, records, the proofs of the surviving
-mutants and the make targets around the sign-off, not the RTL, constraints,
-flow scripts or sign-off configuration that made this build, except the
-comment on the audit's patience.
+mutants, the make targets around the sign-off and the view scripts' code
+layout (the rebuilt views are byte for byte the committed ones), not the RTL,
+constraints, layout flow or sign-off configuration that made this build,
+except the comment on the audit's patience.
 
 Not checked by this run: the whole die with the flow's DRC deck (see run 08),
 and anything listed under "What was not checked" in the integration notes.

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source scripts/liberty_hold.tcl
 set ::clock_tree_built 1
 lassign [split $::env(VIEW) :] step corner
 set views $::env(VIEWS_DIR)
@@ -227,32 +228,9 @@ if {$step eq "margin"} {
     set channel [open $written r]
     set lines [split [read $channel] \n]
     close $channel
-    set pin ""
-    set hold 0
-    set in_values 0
-    set raised {}
-    set kept {}
-    foreach line $lines {
-        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-            set hold 0
-        } elseif {[regexp {^\s*timing\(\)} $line]} {
-            set hold 0
-        } elseif {[regexp {^\s*timing_type\s*:\s*hold_rising\s*;} $line]} {
-            set hold [dict exists $margins $pin]
-        } elseif {$hold && [regexp {^\s*values\(} $line]} {
-            set in_values 1
-            dict set raised $pin 1
-        }
-        if {$in_values} {
-            set margin [dict get $margins $pin]
-            set line [regsub -all {\-?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?} $line "\[format %.2f \[expr {\[scan \\0 %g\] + $margin}\]\]"]
-            set line [subst -novariables -nobackslashes $line]
-            if {[string match *)* $line]} { set in_values 0 }
-        }
-        lappend kept $line
-    }
-    if {[dict size $raised] != [dict size $margins]} {
-        stop "[dict size $margins] inputs need a hold margin, [dict size $raised] were found in $written"
+    lassign [offset_hold_tables $lines $margins] kept raised
+    if {[llength $raised] != [dict size $margins]} {
+        stop "[dict size $margins] inputs need a hold margin, [llength $raised] were found in $written"
     }
     set channel [open $model w]
     puts -nonewline $channel [join $kept \n]

@@ -1,0 +1,23 @@
+// Free inputs of one queue
+
+  input  logic clk,
+  input  logic rst_n,
+  input  logic rst_n_pin,
+  input  logic pick_oldest,
+  input  logic [3:0] holdoff_setting,
+  input  logic [3:0] ageout_limit,
+  input  logic alloc,
+  input  entry_t alloc_entry,
+  input  logic reserve,
+  input  logic hold,
+  input  logic bank_grant,
+  input  logic [PORTS-1:0] select_valid,
+  input  tag_t [PORTS-1:0] select_tags,
+  input  logic [PORTS-1:0] kill_valid,
+  input  logic [PORTS-1:0] result_valid,
+  input  word_t [PORTS-1:0] result_word,
+  input  logic [PORTS-1:0] inserted,
+  input  slot_t [PORTS-1:0] inserted_slot,
+  input  logic [SLOTS-1:0] freed,
+  input  logic cancel,
+  input  logic [SOURCES-1:0] cache_miss

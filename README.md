@@ -55,8 +55,10 @@ Release 1.0 is commit 20882d6. A `make signoff` from a clean checkout of that
 commit gave SIGNOFF PASS with every own check passing (run 09), and
 `signoff run signoff/isq.toml --release` on the same build gave SIGNOFF PASS,
 30 checks passed, with the same figures (run 10). Nothing stands in
-`signoff/pending`. Later commits change documents, records and make targets,
-not the design, constraints, flow or sign-off settings.
+`signoff/pending`. Later commits change documents, records, make targets and
+the proofs of the surviving mutants, not the design, constraints, layout flow
+or sign-off settings; the views that they rebuild are byte for byte the
+committed ones.
 
 ## RTL freeze
 
