@@ -53,6 +53,7 @@ foreach column $merged {
     lassign $column west east
     lappend edges [list $west -1] [list $east 1]
 }
+
 # The grid's straps start with VSS at the offset, and VDD half a pitch later
 set net_offsets [dict create VSS $m7_strap_offset VDD [expr {$m7_strap_offset + $m7_strap_pitch / 2}]]
 set extra_ties 0
@@ -76,6 +77,7 @@ foreach edge $edges {
         incr extra_ties
     }
 }
+log "$extra_ties extra tie straps beside open rail ends"
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -offset $m6_strap_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset $m7_strap_offset
 add_pdn_connect -grid core -layers {M1 M5}

@@ -22,7 +22,8 @@ block. Later commits change documents, records, the proofs of the surviving
 mutants, the make targets around the sign-off and the view scripts' code
 layout (the rebuilt views are byte for byte the committed ones), not the RTL,
 constraints, layout flow or sign-off configuration that made this build,
-except the comment on the audit's patience.
+except the comment on the audit's patience and one log line of the grid
+script, whose DEF is byte for byte the same.
 
 Not checked by this run: the whole die with the flow's DRC deck (see run 08),
 and anything listed under "What was not checked" in the integration notes.

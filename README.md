@@ -57,8 +57,9 @@ commit gave SIGNOFF PASS with every own check passing (run 09), and
 30 checks passed, with the same figures (run 10). Nothing stands in
 `signoff/pending`. Later commits change documents, records, make targets and
 the proofs of the surviving mutants, not the design, constraints, layout flow
-or sign-off settings; the views that they rebuild are byte for byte the
-committed ones.
+or sign-off settings, apart from one log line of the grid script (its DEF is
+unchanged); the views that they rebuild are byte for byte the committed
+ones.
 
 ## RTL freeze
 
