@@ -33,6 +33,25 @@ define run_stage
 	@grep '^flow:' $(FLOW)/logs/$(1).log
 endef
 
+# Run one layout stage with another settings file, into a database of another
+# name: $(1) stage, $(2) input database, $(3) log, $(4) settings file
+define run_stage_with
+	@mkdir -p $(dir $(3))
+	@echo "stage $(1) from $(2) with $(4)"
+	@FLOW_SETTINGS=$(4) FLOW_STAGE=$(1) FLOW_INPUT=$(2) FLOW_OUTPUT=$@ $(ROUTER_BATCH) flow/$(1).tcl > $(3) 2>&1 \
+	    || { grep -v '^read \|ODB-0227' $(3) | tail -30; exit 1; }
+	@grep '^flow:' $(3)
+endef
+
+# Run a script in the router with a settings file and an input database: $(1)
+# script, $(2) input database, $(3) log, $(4) settings file, $(5) more
+# environment settings
+define run_script_with
+	@mkdir -p $(dir $(3))
+	@$(5) FLOW_SETTINGS=$(4) FLOW_STAGE=$(notdir $(basename $(1))) FLOW_INPUT=$(2) $(ROUTER_BATCH) $(1) > $(3) 2>&1 \
+	    || { grep -v '^read \|ODB-0227' $(3) | tail -30; exit 1; }
+endef
+
 # Draw a DEF into a PNG, with a congestion picture beside it: $(1) DEF, $(2) PNG
 define run_picture
 	@mkdir -p $(dir $(2))
@@ -58,12 +77,13 @@ endef
 
 # Run one session of the hand-off views in the router: $(1) view (abstract, a
 # mode, a corner, or a step of the model comparison and its corner), $(2) log,
-# $(3) script, flow/views.tcl if empty
+# $(3) script, flow/views.tcl if empty, $(4) folder of the final layout, $(5)
+# views folder, $(6) settings file
 define run_views
 	@mkdir -p $(dir $(2))
-	@echo "views: $(1) from $(FLOW)/final.odb"
-	@FLOW_STAGE=views FLOW_INPUT=$(FLOW)/final.odb VIEWS_DIR=$(VIEWS) VIEWS_SPEF=$(FLOW)/final.spef \
-	    VIEWS_PORT_ORDER=$(VIEWS)/port_order.txt VIEW=$(1) \
+	@echo "views: $(1) from $(4)/final.odb"
+	@FLOW_SETTINGS=$(6) FLOW_STAGE=views FLOW_INPUT=$(4)/final.odb VIEWS_DIR=$(5) VIEWS_SPEF=$(4)/final.spef \
+	    VIEWS_PORT_ORDER=$(5)/port_order.txt VIEW=$(1) \
 	    $(ROUTER_BATCH) $(or $(3),flow/views.tcl) > $(2) 2>&1 || { grep -v '^read \|ODB-0227' $(2) | tail -30; exit 1; }
 	@grep -E '^(flow|model):' $(2)
 endef
