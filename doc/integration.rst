@@ -278,9 +278,15 @@ under the 5% derates. The flop columns cover the 8,529 scan flops, and the
 macro columns the 24 clock pins (``rclk`` and ``wclk``) of the twelve macros.
 The check reads the block's constraints as they stand, so its arrivals include
 the delay of the ``BUFx2_ASAP7_75t_R`` that they assume drives ``clk``. The
-timing models count from the ``clk`` pin without that driver. On run 07's
-layout the driver added about 14, 9 and 7 ps at the slow, typical and fast
-corners.
+timing models count from the ``clk`` pin without that driver.
+``make check-clock-insertion`` prints the driver's share, which is the arrival
+at the ``clk`` port itself, and the mean arrivals less that share. On the
+release layout in ``build/flow``, whose other arrivals match the table below,
+the share was 7.0 ps early and 9.7 ps late at the slow corner, 5.0 and 6.7 ps
+at the typical corner, and 3.8 and 4.9 ps at the fast corner. The driver also
+slows the edge into the first clock buffer. The check does not separate that
+part, so an ideal edge at ``clk`` reaches the registers somewhat earlier than
+the table's arrivals less the share.
 
 .. list-table::
    :header-rows: 1

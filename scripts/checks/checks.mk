@@ -66,6 +66,7 @@ check-utilization:
 # router session for each corner
 FINAL_DB ?= build/flow/final.odb
 FINAL_SPEF ?= build/flow/final.spef
+CLOCK_SDC ?= constraints/isq_func.sdc
 CLOCK_CORNERS := slow typical fast
 CLOCK_BUILD ?= $(CHECKS_BUILD)/clock
 CLOCK_REPORTS ?= $(CLOCK_BUILD)
@@ -78,7 +79,8 @@ clock-arrivals:
 	mkdir -p $(CLOCK_BUILD)
 	@for corner in $(CLOCK_CORNERS); do \
 	    echo "clock_insertion: measuring the $$corner corner"; \
-	    CLOCK_CORNER=$$corner CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_REPORT=$(CLOCK_BUILD)/clock_$$corner.rpt \
+	    CLOCK_CORNER=$$corner CLOCK_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_SDC=$(CLOCK_SDC) \
+	        CLOCK_REPORT=$(CLOCK_BUILD)/clock_$$corner.rpt \
 	        $(ROUTER_BATCH) scripts/checks/clock_arrivals.tcl > $(CLOCK_BUILD)/clock_$$corner.log 2>&1 \
 	        || { grep -v '^read ' $(CLOCK_BUILD)/clock_$$corner.log | tail -20; exit 1; }; \
 	    grep '^clock_insertion:' $(CLOCK_BUILD)/clock_$$corner.log; \
@@ -115,11 +117,14 @@ selftest-utilization:
 	$(EXPECT_FAIL) --check utilization -- \
 		$(CHECKS_MAKE) check-utilization FLOORPLAN_DEF=tests/cases/checks/utilization_sparse.def
 
-# Arrival reports without scan_out registers at the fast corner, and a port
-# table that leaves out a port and names one that the design lacks
+# Arrival reports without scan_out registers or without the clock port's
+# driver at the fast corner, and a port table that leaves out a port and names
+# one that the design lacks
 selftest-clock-insertion:
 	$(EXPECT_FAIL) --check clock_insertion -- $(CHECKS_MAKE) check-clock-table \
 		CLOCK_REPORTS=tests/cases/checks/clock_no_scan_out CLOCK_TABLE=$(CHECKS_BUILD)/selftest/clock_insertion.rpt
+	$(EXPECT_FAIL) --check clock_insertion -- $(CHECKS_MAKE) check-clock-table \
+		CLOCK_REPORTS=tests/cases/checks/clock_no_driver CLOCK_TABLE=$(CHECKS_BUILD)/selftest/clock_no_driver.rpt
 
 selftest-port-table:
 	$(EXPECT_FAIL) --check port_table -- $(PYTHON) scripts/checks/port_table.py \

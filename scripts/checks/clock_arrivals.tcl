@@ -13,14 +13,16 @@ proc say {message} {
 }
 
 # Read the layout at one corner, with the functional constraints
-say "reading $layout and $parasitics at the $corner corner"
+set constraints constraints/${top_module}_func.sdc
+if {[info exists ::env(CLOCK_SDC)]} { set constraints $::env(CLOCK_SDC) }
+say "reading $layout and $parasitics at the $corner corner with $constraints"
 define_corners $corner
 foreach file [corner_liberty_files $corner] {
     read_liberty -corner $corner $file
 }
 read_db $layout
 read_spef $parasitics
-read_sdc constraints/${top_module}_func.sdc
+read_sdc $constraints
 
 # Early and late arrival of the rising clock edge at a pin
 proc arrival {pin} {
@@ -43,7 +45,26 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 say "[dict size $flops] flip-flops"
 
-set lines {}
+# Measure the driving cell of the clock port
+# The port's own arrival leaves the driver's delay out, because the timer puts
+# it on the edge to the port's loads. Read it instead where the capture clock
+# path of the worst register check starts, as the timing report does. A setup
+# check takes the early clock path there, and a hold check the late one.
+set data_pins [all_registers -edge_triggered -data_pins]
+set driver {}
+foreach check {max min} {
+    set path_end [lindex [find_timing_paths -to $data_pins -path_delay $check] 0]
+    if {$path_end eq ""} { error "no $check check ends at a register" }
+    set source [[$path_end target_clk_path] start_path]
+    set port [get_full_name [$source pin]]
+    if {![llength [get_ports -quiet $port]] || [$source edge] ne "^"} {
+        error "the capture clock path starts at $port [$source edge], not at the rising edge of a port"
+    }
+    lappend driver [sta::time_sta_ui [$source arrival]]
+}
+say "driver: early [format %.3f [lindex $driver 0]] ps, late [format %.3f [lindex $driver 1]] ps at $port"
+
+set lines [list [list driver $port {*}$driver]]
 dict for {name pin} $flops {
     lappend lines [list flop [get_full_name $pin] {*}[arrival $pin]]
 }
@@ -89,6 +110,7 @@ set channel [open $report w]
 puts $channel "corner $corner"
 puts $channel "mode func"
 puts $channel "layout $layout"
+puts $channel "constraints $constraints"
 foreach line $lines {
     lassign $line group pin early late
     puts $channel [format "%s %s %.3f %.3f" $group $pin $early $late]
