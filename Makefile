@@ -14,7 +14,7 @@ export FLOW_HOME
 # Sources
 RTL := $(filter %_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/isq_func.sdc
-SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+SDC_FILES := $(filter-out constraints/$(TOP)_7500_%,$(sort $(wildcard constraints/*.sdc)))
 
 # Build products
 KIT_TECH_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -162,39 +162,45 @@ VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 PORT_TABLE := doc/interface.rst
 
-views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(VIEW_MODES:%=$(VIEWS)/$(TOP)_%.sdc) \
-	$(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
-
-$(VIEWS)/views.sum: flow/views.tcl flow/corners.tcl scripts/compare_model.tcl scripts/liberty_hold.tcl scripts/checks/port_table.py \
-	$(FLOW_SOURCES) $(PORT_TABLE) $(FLOW)/final.odb $(FLOW)/final.spef $(FLOW)/final.v FORCE
-	$(stamp)
+# Rules of the views of one layout: $(1) folder of the final layout, $(2)
+# views folder, $(3) settings file
+define view_rules
+$(2)/views.sum: flow/views.tcl flow/corners.tcl scripts/compare_model.tcl scripts/liberty_hold.tcl scripts/checks/port_table.py \
+	$(FLOW_SOURCES) $(PORT_TABLE) $(1)/final.odb $(1)/final.spef $(1)/final.v $(filter-out flow/settings.tcl,$(3)) FORCE
+	$$(stamp)
 
 # Abstract, netlist and parasitics, with the pins in the order of the port
 # table, which must list every port of the design
-$(VIEWS)/$(TOP).lef: $(VIEWS)/views.sum
-	@$(PYTHON) scripts/checks/port_table.py --table $(PORT_TABLE) --netlist $(FLOW)/final.v --top $(TOP) \
-		--order $(VIEWS)/port_order.txt
-	$(call run_views,abstract,$(VIEWS)/logs/abstract.log)
+$(2)/$(TOP).lef: $(2)/views.sum
+	@$$(PYTHON) scripts/checks/port_table.py --table $(PORT_TABLE) --netlist $(1)/final.v --top $(TOP) \
+		--order $(2)/port_order.txt
+	$$(call run_views,abstract,$(2)/logs/abstract.log,,$(1),$(2),$(3))
 
-$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/views.sum
-	$(call run_views,$*,$(VIEWS)/logs/$*.log)
+$(2)/$(TOP)_%.sdc: $(2)/views.sum
+	$$(call run_views,$$*,$(2)/logs/$$*.log,,$(1),$(2),$(3))
 
 # Write the model, time the flat block, raise the model's hold constraints
 # where it reads better than the flat block, and check the result
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/views.sum $(VIEWS)/$(TOP).lef
-	$(call run_views,$*,$(VIEWS)/logs/$*.log)
-	$(call run_views,flat:$*,$(VIEWS)/logs/$*_flat.log,scripts/compare_model.tcl)
-	$(call run_views,margin:$*,$(VIEWS)/logs/$*_margin.log,scripts/compare_model.tcl)
-	$(call run_views,check:$*,$(VIEWS)/logs/$*_check.log,scripts/compare_model.tcl)
+$(2)/$(TOP)_%.lib: $(2)/views.sum $(2)/$(TOP).lef
+	$$(call run_views,$$*,$(2)/logs/$$*.log,,$(1),$(2),$(3))
+	$$(call run_views,flat:$$*,$(2)/logs/$$*_flat.log,scripts/compare_model.tcl,$(1),$(2),$(3))
+	$$(call run_views,margin:$$*,$(2)/logs/$$*_margin.log,scripts/compare_model.tcl,$(1),$(2),$(3))
+	$$(call run_views,check:$$*,$(2)/logs/$$*_check.log,scripts/compare_model.tcl,$(1),$(2),$(3))
 
-$(VIEWS)/$(TOP).gds: $(FLOW)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+$(2)/$(TOP).gds: $(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+views: $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(VIEW_MODES:%=$(VIEWS)/$(TOP)_%.sdc) \
+	$(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
+
+$(eval $(call view_rules,$(FLOW),$(VIEWS),flow/settings.tcl))
 
 # Check one corner's model against the flat block again
 .PHONY: views-compare views-selftest
 views-compare:
-	$(call run_views,check:$(VIEW_CORNER),$(VIEWS)/logs/$(VIEW_CORNER)_check.log,scripts/compare_model.tcl)
+	$(call run_views,check:$(VIEW_CORNER),$(VIEWS)/logs/$(VIEW_CORNER)_check.log,scripts/compare_model.tcl,$(FLOW),$(VIEWS),flow/settings.tcl)
 
 # Make the comparison fail on a copy of the slow model whose hold at one input
 # is made 5 ps better than the flat block's
@@ -312,5 +318,109 @@ ir-strap-ends: $(SIGNOFF_INPUTS)
 	@grep -E '"name": "drop/' $(BUILD)/signoff/ir-strap-ends/report.json > /dev/null \
 	    || { echo "ir-strap-ends: FAIL, no drop figure in the report"; exit 1; }
 
+# Speed grade 7500: release 1.0's routed layout closed at 1066 ps. Its ECO
+# runs the release's ECO stage in rounds on a copy of the release's routed
+# database, each round starting from the one before, under the grade's
+# settings and constraints. The release's final stage then fills and extracts
+# it.
+GRADE := 7500
+GRADE_BUILD := $(BUILD)/$(GRADE)
+GRADE_FLOW := $(GRADE_BUILD)/flow
+GRADE_VIEWS := $(GRADE_BUILD)/views
+GRADE_SETTINGS := flow/settings_$(GRADE).tcl
+GRADE_SDC_FILES := $(sort $(wildcard constraints/$(TOP)_$(GRADE)_*.sdc))
+GRADE_SOURCES := $(FLOW_SOURCES) $(GRADE_SETTINGS) $(GRADE_SDC_FILES) flow/corners.tcl
+GRADE_ECO_ROUNDS := 1 2 3
+GRADE_CONFIG := signoff/$(TOP)_$(GRADE).toml
+
+.PHONY: grade-$(GRADE) final-$(GRADE) views-$(GRADE) views-commit-$(GRADE) paths-release-$(GRADE) paths-$(GRADE) \
+	layout-checks-$(GRADE) signoff-$(GRADE) signoff-slack-$(GRADE)
+
+# One grade stage: $(1) database name, $(2) stage script, $(3) input database
+define grade_stage
+$(GRADE_FLOW)/$(1).sum: flow/$(2).tcl $(GRADE_SOURCES) $(3) FORCE
+	$$(stamp)
+
+$(GRADE_FLOW)/$(1).odb: $(GRADE_FLOW)/$(1).sum
+	$$(call run_stage_with,$(2),$(3),$(GRADE_FLOW)/logs/$(1).log,$(GRADE_SETTINGS))
+endef
+
+GRADE_ECO_INPUTS := $(FLOW)/eco.odb $(patsubst %,$(GRADE_FLOW)/eco_%.odb,$(GRADE_ECO_ROUNDS))
+$(foreach round,$(GRADE_ECO_ROUNDS),$(eval $(call grade_stage,eco_$(round),eco,$(word $(round),$(GRADE_ECO_INPUTS)))))
+$(eval $(call grade_stage,final,final,$(GRADE_FLOW)/eco_$(lastword $(GRADE_ECO_ROUNDS)).odb))
+
+final-$(GRADE): $(GRADE_FLOW)/final.odb $(GRADE_FLOW)/final.gds $(GRADE_FLOW)/$(TOP)_final.png
+
+$(GRADE_FLOW)/final.def $(GRADE_FLOW)/final.v $(GRADE_FLOW)/final.spef: $(GRADE_FLOW)/final.odb
+	@test -f $@ || { echo "$@ was not written by the final stage"; exit 1; }
+
+$(GRADE_FLOW)/gds.sum: flow/gds.py $(GRADE_FLOW)/final.def $(STACK_LEF) FORCE
+	$(stamp)
+
+$(GRADE_FLOW)/final.gds: $(GRADE_FLOW)/gds.sum
+	$(call run_gds,$(GRADE_FLOW)/final.def,$@)
+
+$(GRADE_FLOW)/final_picture.sum: flow/picture.tcl flow/common.tcl flow/settings.tcl $(GRADE_FLOW)/final.def FORCE
+	$(stamp)
+
+$(GRADE_FLOW)/$(TOP)_final.png: $(GRADE_FLOW)/final_picture.sum
+	$(call run_picture,$(GRADE_FLOW)/final.def,$@)
+
+# Failing endpoints by class, at both corners in both modes: $(1) layout
+# database, $(2) its parasitics, $(3) output folder
+PATHS_CORNERS := slow fast
+PATHS_MODES := func shift
+PATHS_SDC_func := constraints/$(TOP)_$(GRADE)_func.sdc
+PATHS_SDC_shift := constraints/$(TOP)_shift.sdc
+
+define endpoint_paths
+	@mkdir -p $(3)
+	$(foreach corner,$(PATHS_CORNERS),$(foreach mode,$(PATHS_MODES),
+	@echo "paths: $(corner) corner, mode $(mode), from $(1)"
+	$(call run_script_with,scripts/endpoint_paths.tcl,$(1),$(3)/$(corner)_$(mode).log,$(GRADE_SETTINGS),\
+	    PATHS_CORNER=$(corner) PATHS_MODE=$(mode) PATHS_SDC=$(PATHS_SDC_$(mode)) PATHS_SPEF=$(2) \
+	    PATHS_TABLE=$(3)/$(corner)_$(mode).tsv)
+	@grep '^paths:' $(3)/$(corner)_$(mode).log))
+	$(PYTHON) scripts/endpoint_classes.py $(foreach corner,$(PATHS_CORNERS),$(foreach mode,$(PATHS_MODES),\
+	    $(3)/$(corner)_$(mode).tsv)) --out $(3)/classes.txt
+endef
+
+# Release 1.0's layout under the grade's constraints, and the grade's layout
+paths-release-$(GRADE): $(FLOW)/final.odb $(FLOW)/final.spef
+	$(call endpoint_paths,$(FLOW)/final.odb,$(FLOW)/final.spef,$(GRADE_BUILD)/paths/release)
+
+paths-$(GRADE): $(GRADE_FLOW)/final.odb $(GRADE_FLOW)/final.spef
+	$(call endpoint_paths,$(GRADE_FLOW)/final.odb,$(GRADE_FLOW)/final.spef,$(GRADE_BUILD)/paths/final)
+
+# Hand-off views of the grade. The abstract stays release 1.0's, which the
+# grade's sign-off holds frozen, so the LEF written here is not handed off.
+views-$(GRADE): $(GRADE_VIEWS)/$(TOP).gds $(VIEW_MODES:%=$(GRADE_VIEWS)/$(TOP)_%.sdc) \
+	$(VIEW_CORNERS:%=$(GRADE_VIEWS)/$(TOP)_%.lib)
+
+$(eval $(call view_rules,$(GRADE_FLOW),$(GRADE_VIEWS),$(GRADE_SETTINGS)))
+
+views-commit-$(GRADE): views-$(GRADE)
+	mkdir -p views/$(GRADE)
+	cp $(VIEW_CORNERS:%=$(GRADE_VIEWS)/$(TOP)_%.lib) views/$(GRADE)/
+
+# Project checks on the grade's layout. The floorplan is release 1.0's.
+GRADE_CHECK_FILES := FINAL_GDS=$(GRADE_FLOW)/final.gds FINAL_DEF=$(GRADE_FLOW)/final.def \
+	FINAL_NETLIST=$(GRADE_FLOW)/final.v FINAL_DB=$(GRADE_FLOW)/final.odb FINAL_SPEF=$(GRADE_FLOW)/final.spef \
+	CLOCK_BUILD=$(GRADE_BUILD)/checks/clock SCAN_BUILD=$(GRADE_BUILD)/checks/scan CLOCK_SDC=$(PATHS_SDC_func)
+
+layout-checks-$(GRADE): $(GRADE_FLOW)/final.gds $(GRADE_FLOW)/final.def $(GRADE_FLOW)/final.v $(GRADE_FLOW)/final.spef \
+	$(FLOORPLAN_DEF)
+	$(MAKE) --no-print-directory $(LAYOUT_CHECKS) $(GRADE_CHECK_FILES)
+
+GRADE_SIGNOFF_INPUTS := $(NETLIST) $(FLOW)/final.def $(GRADE_FLOW)/final.def $(GRADE_FLOW)/final.gds $(MACRO_POWER_VIEWS)
+
+grade-$(GRADE): final-$(GRADE) paths-$(GRADE) views-$(GRADE)
+
+signoff-$(GRADE): layout-checks-$(GRADE) $(GRADE_SIGNOFF_INPUTS) views-$(GRADE) paths-$(GRADE)
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full-$(GRADE) $(SIGNOFF_FLAGS)
+
+signoff-slack-$(GRADE): $(GRADE_SIGNOFF_INPUTS)
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/slack-$(GRADE)
+
 clean-flow:
-	rm -rf $(BUILD)/stack $(BUILD)/synth $(FLOW) $(VIEWS) $(BUILD)/macros
+	rm -rf $(BUILD)/stack $(BUILD)/synth $(FLOW) $(VIEWS) $(BUILD)/macros $(GRADE_BUILD)

@@ -11,6 +11,10 @@ set corners [dict keys $corner_kit_names]
 set modes {func shift}
 file mkdir $views
 
+# Constraints of each mode. The functional file is a setting, so that a speed
+# grade gives its own period.
+set mode_sdc [dict create func $view_sdc shift constraints/${top_module}_shift.sdc]
+
 # Drop the writer's stamp line, so that a rebuild with another release of the
 # router still compares equal with the committed views, and name the
 # generator in its place
@@ -226,7 +230,7 @@ if {$view in $modes} {
     }
     read_db $layout
     read_spef $spef
-    read_constraints constraints/${top_module}_$view.sdc
+    read_constraints [dict get $mode_sdc $view]
     set path $views/${top_module}_$view.sdc
     write_sdc -digits 4 $path
     drop_stamp $path
@@ -263,7 +267,7 @@ read_spef $spef
 # model with or without them, so this only guards against a change of router.
 rename ::set_driving_cell ::kept_set_driving_cell
 proc ::set_driving_cell {args} {}
-read_constraints constraints/${top_module}_func.sdc
+read_constraints $view_sdc
 rename ::set_driving_cell {}
 rename ::kept_set_driving_cell ::set_driving_cell
 

@@ -142,7 +142,7 @@ if {$step eq "flat"} {
     say "flat block $::env(FLOW_INPUT) at the $corner corner"
     read_db $::env(FLOW_INPUT)
     read_spef $::env(VIEWS_SPEF)
-    read_constraints constraints/${top_module}_func.sdc
+    read_constraints $view_sdc
     say [format "flat block: worst setup slack %.2f ps, worst hold slack %.2f ps" \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     set slacks [port_slacks]
