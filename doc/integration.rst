@@ -277,16 +277,21 @@ rising edge at a clock pin, taken midway between its early and late arrival
 under the 5% derates. The flop columns cover the 8,529 scan flops, and the
 macro columns the 24 clock pins (``rclk`` and ``wclk``) of the twelve macros.
 The check reads the block's constraints as they stand, so its arrivals include
-the delay of the ``BUFx2_ASAP7_75t_R`` that they assume drives ``clk``. The
-timing models count from the ``clk`` pin without that driver.
-``make check-clock-insertion`` prints the driver's share, which is the arrival
-at the ``clk`` port itself, and the mean arrivals less that share. On the
-release layout in ``build/flow``, whose other arrivals match the table below,
-the share was 7.0 ps early and 9.7 ps late at the slow corner, 5.0 and 6.7 ps
-at the typical corner, and 3.8 and 4.9 ps at the fast corner. The driver also
-slows the edge into the first clock buffer. The check does not separate that
-part, so an ideal edge at ``clk`` reaches the registers somewhat earlier than
-the table's arrivals less the share.
+the effect of the ``BUFx2_ASAP7_75t_R`` that they assume drives ``clk``. The
+timing models count from an ideal edge at the ``clk`` pin without that driver.
+The driver adds its own delay and also slows the edge into the first clock
+buffer, so ``make check-clock-insertion`` times the clock pins again in the
+same session with an ideal edge at ``clk`` and prints the mean arrivals with
+and without the driver and their difference. On the release layout in
+``build/flow``, whose other arrivals match the table below, the driver's own
+delay was 7.0 ps early and 9.7 ps late at the slow corner, 5.0 and 6.7 ps at
+the typical corner, and 3.8 and 4.9 ps at the fast corner. Its whole effect
+on the mean arrival was 14.8 ps at the slow corner, 9.8 ps at the typical
+corner and 6.8 ps at the fast corner, the same at the flops and at the macro
+clock pins. An ideal edge at ``clk`` reaches the flops at a mean of 215.9,
+161.8 and 132.0 ps and the macro clock pins at 233.4, 173.8 and 140.7 ps.
+Subtract the whole effect from the table's arrivals when you compare them with
+the timing models.
 
 .. list-table::
    :header-rows: 1

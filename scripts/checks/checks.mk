@@ -117,14 +117,17 @@ selftest-utilization:
 	$(EXPECT_FAIL) --check utilization -- \
 		$(CHECKS_MAKE) check-utilization FLOORPLAN_DEF=tests/cases/checks/utilization_sparse.def
 
-# Arrival reports without scan_out registers or without the clock port's
-# driver at the fast corner, and a port table that leaves out a port and names
-# one that the design lacks
+# Arrival reports without scan_out registers, without the clock port's driver
+# or without the ideal-edge means at the fast corner, and a port table that
+# leaves out a port and names one that the design lacks
 selftest-clock-insertion:
 	$(EXPECT_FAIL) --check clock_insertion -- $(CHECKS_MAKE) check-clock-table \
 		CLOCK_REPORTS=tests/cases/checks/clock_no_scan_out CLOCK_TABLE=$(CHECKS_BUILD)/selftest/clock_insertion.rpt
 	$(EXPECT_FAIL) --check clock_insertion -- $(CHECKS_MAKE) check-clock-table \
 		CLOCK_REPORTS=tests/cases/checks/clock_no_driver CLOCK_TABLE=$(CHECKS_BUILD)/selftest/clock_no_driver.rpt
+	$(EXPECT_FAIL) --check clock_insertion -- $(CHECKS_MAKE) check-clock-table \
+		CLOCK_REPORTS=tests/cases/checks/clock_no_ideal_edge \
+		CLOCK_TABLE=$(CHECKS_BUILD)/selftest/clock_no_ideal_edge.rpt
 
 selftest-port-table:
 	$(EXPECT_FAIL) --check port_table -- $(PYTHON) scripts/checks/port_table.py \

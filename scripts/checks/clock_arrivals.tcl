@@ -22,12 +22,54 @@ foreach file [corner_liberty_files $corner] {
 }
 read_db $layout
 read_spef $parasitics
-read_sdc $constraints
+
+# Read the constraints with their driving cells held back
+# The router cannot take a driving cell off a port once it is set, and a slew
+# assigned to the port leaves the cell's delay in place. Hold the cells back
+# instead, time an ideal edge at the clock ports first, and then give the
+# ports their cells. The port budgets then pick their reference register
+# before the clock port has its driver, which moves no clock arrival.
+set driving_cells {}
+rename ::set_driving_cell ::constraints_set_driving_cell
+proc ::set_driving_cell {args} {
+    lappend ::driving_cells $args
+}
+set status [catch {read_sdc $constraints} message]
+rename ::set_driving_cell {}
+rename ::constraints_set_driving_cell ::set_driving_cell
+if {$status} { error $message }
 
 # Early and late arrival of the rising clock edge at a pin
 proc arrival {pin} {
     list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
 }
+
+# Early and late rising slew at a port
+proc slew {port} {
+    list [get_property $port slew_min_rise] [get_property $port slew_max_rise]
+}
+
+# Drive every input but the clock ports
+set clock_ports {}
+foreach clock [get_clocks *] {
+    foreach source [get_property $clock sources] {
+        set name [get_full_name $source]
+        if {[llength [get_ports -quiet $name]]} { lappend clock_ports $name }
+    }
+}
+set clock_drivers {}
+foreach call $driving_cells {
+    set clocks {}
+    set others {}
+    foreach port [lindex $call end] {
+        if {[get_full_name $port] in $clock_ports} { lappend clocks $port } else { lappend others $port }
+    }
+    set options [lrange $call 0 end-1]
+    if {[llength $others]} { set_driving_cell {*}$options $others }
+    if {[llength $clocks]} { lappend clock_drivers [list {*}$options $clocks] }
+}
+if {![llength $clock_drivers]} { error "the constraints give the clock ports $clock_ports no driving cell" }
+say "held back [llength $clock_drivers] of [llength $driving_cells] driving cell commands for $clock_ports"
 
 # Flip-flops, without the macros and without the clock gates, whose outputs
 # are clocks
@@ -44,6 +86,54 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     dict set flops [get_full_name $cell] $pin
 }
 say "[dict size $flops] flip-flops"
+
+# Clock pins of the macros
+set macro_pins {}
+foreach name $macros {
+    foreach pin_name $macro_clock_pins {
+        set pin [get_pins -quiet $name/$pin_name]
+        if {[llength $pin]} { lappend macro_pins $pin }
+    }
+}
+say "[llength $macro_pins] clock pins of [llength $macros] macros"
+
+# Mean early and late arrival over pins
+proc mean_arrival {pins} {
+    if {![llength $pins]} { error "no pins to take a mean arrival over" }
+    set early 0.0
+    set late 0.0
+    foreach pin $pins {
+        lassign [arrival $pin] pin_early pin_late
+        set early [expr {$early + $pin_early}]
+        set late [expr {$late + $pin_late}]
+    }
+    list [expr {$early / [llength $pins]}] [expr {$late / [llength $pins]}]
+}
+
+# Time an ideal edge at the clock ports
+foreach name $clock_ports {
+    lassign [slew [get_ports $name]] early late
+    if {$early != 0 || $late != 0} {
+        error "$name has a slew of $early/$late ps without its driving cell, not an ideal edge"
+    }
+}
+set ideal [list flop [mean_arrival [dict values $flops]] macro [mean_arrival $macro_pins]]
+dict for {group times} $ideal {
+    lassign $times early late
+    say "ideal edge: mean $group arrival early [format %.3f $early] ps, late [format %.3f $late] ps"
+}
+
+# Give the clock ports their driving cells
+foreach call $clock_drivers {
+    set_driving_cell {*}$call
+}
+foreach name $clock_ports {
+    lassign [slew [get_ports $name]] early late
+    if {$early <= 0 || $late <= 0} {
+        error "$name still has a slew of $early/$late ps after its driving cell was set"
+    }
+    say "$name slew: 0 ps ideal, early [format %.3f $early] ps and late [format %.3f $late] ps from its driving cell"
+}
 
 # Measure the driving cell of the clock port
 # The port's own arrival leaves the driver's delay out, because the timer puts
@@ -65,21 +155,15 @@ foreach check {max min} {
 say "driver: early [format %.3f [lindex $driver 0]] ps, late [format %.3f [lindex $driver 1]] ps at $port"
 
 set lines [list [list driver $port {*}$driver]]
+dict for {group times} $ideal {
+    lappend lines [list ideal $group {*}$times]
+}
 dict for {name pin} $flops {
     lappend lines [list flop [get_full_name $pin] {*}[arrival $pin]]
 }
-
-# Clock pins of the macros
-set count 0
-foreach name $macros {
-    foreach pin_name $macro_clock_pins {
-        set pin [get_pins -quiet $name/$pin_name]
-        if {![llength $pin]} continue
-        lappend lines [list macro [get_full_name $pin] {*}[arrival $pin]]
-        incr count
-    }
+foreach pin $macro_pins {
+    lappend lines [list macro [get_full_name $pin] {*}[arrival $pin]]
 }
-say "$count clock pins of [llength $macros] macros"
 
 # Registers that capture the inputs of a port group, or drive its outputs
 proc port_registers {group direction pattern} {
