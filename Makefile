@@ -271,8 +271,8 @@ early: $(FLOW)/place.odb
 # Continuous integration: the function checks, the flow through global
 # placement with its checks, the equivalence of that netlist with the RTL, the
 # early sign-off of its constraints and taps, and the checks' self-tests
-.PHONY: ci ci-function ci-early
-ci: ci-function flow-ci equiv-ci equiv-selftest ci-early selftest-checks
+.PHONY: ci ci-function ci-early ci-$(GRADE)
+ci: ci-function flow-ci equiv-ci equiv-selftest ci-early selftest-checks ci-$(GRADE)
 
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
@@ -393,9 +393,13 @@ paths-$(GRADE): $(GRADE_FLOW)/final.odb $(GRADE_FLOW)/final.spef
 	$(call endpoint_paths,$(GRADE_FLOW)/final.odb,$(GRADE_FLOW)/final.spef,$(GRADE_BUILD)/paths/final)
 
 # Hand-off views of the grade. The abstract stays release 1.0's, which the
-# grade's sign-off holds frozen, so the LEF written here is not handed off.
+# grade's sign-off holds frozen. The abstract written from the grade's layout
+# must equal the committed one, obstructions included.
 views-$(GRADE): $(GRADE_VIEWS)/$(TOP).gds $(VIEW_MODES:%=$(GRADE_VIEWS)/$(TOP)_%.sdc) \
-	$(VIEW_CORNERS:%=$(GRADE_VIEWS)/$(TOP)_%.lib)
+	$(VIEW_CORNERS:%=$(GRADE_VIEWS)/$(TOP)_%.lib) $(GRADE_VIEWS)/$(TOP).lef
+	@cmp -s $(GRADE_VIEWS)/$(TOP).lef views/$(TOP).lef \
+	    || { echo "views-$(GRADE): FAIL, the abstract of the grade's layout differs from views/$(TOP).lef"; exit 1; }
+	@echo "views-$(GRADE): the abstract of the grade's layout equals views/$(TOP).lef"
 
 $(eval $(call view_rules,$(GRADE_FLOW),$(GRADE_VIEWS),$(GRADE_SETTINGS)))
 
@@ -418,6 +422,14 @@ grade-$(GRADE): final-$(GRADE) paths-$(GRADE) views-$(GRADE)
 
 signoff-$(GRADE): layout-checks-$(GRADE) $(GRADE_SIGNOFF_INPUTS) views-$(GRADE) paths-$(GRADE)
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full-$(GRADE) $(SIGNOFF_FLAGS)
+
+# Continuous integration of the grade: its configuration, the bench at its
+# clock, and the early sign-off of its constraints on release 1.0's placed
+# design. Its layout, timing and views are left to make signoff-$(GRADE).
+ci-$(GRADE): $(FLOW)/global_place.odb
+	signoff validate $(GRADE_CONFIG)
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci-function-$(GRADE)
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --early $(FLOW)/global_place.def --out $(BUILD)/signoff/ci-early-$(GRADE)
 
 signoff-slack-$(GRADE): $(GRADE_SIGNOFF_INPUTS)
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/slack-$(GRADE)
