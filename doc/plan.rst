@@ -597,3 +597,108 @@ In the placed design at the slow corner its paths had 91.8 ps of slack, and the
 worst paths of the block were the W1 insertion search with 29.2 ps, before the
 clock tree (run 05). Flat timing across a hierarchy needs no script of its own,
 because the block is one flat level.
+
+Speed grade 7500
+----------------
+
+Grade 7500 is the block for a derivative chip that pairs the core with
+LPDDR5X-7500 memory. Its command clock is 937.5 MHz, and the fabric bridge
+stays at 1:1, so the core clock rises from 850 MHz to 937.5 MHz. The grade is
+release 1.0's RTL, floorplan and abstract, closed at the new clock. Release 1.0
+stays as it is and is still built and signed off at 850 MHz.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Release 1.0
+     - Grade 7500
+     - Reason
+   * - ``clk`` period, mode ``func``
+     - 1176 ps
+     - 1066 ps
+     - 937.5 MHz rounded down to a whole picosecond
+   * - Uncertainty, derates, corners
+     - 35 ps setup, 10 ps hold, 5% OCV, setup at SS, hold also at FF
+     - the same
+     - the same library, corners and clock tree
+   * - Dispatch inputs and ``disp_ready``
+     - 530 ps outside
+     - 530 ps outside
+     - set by the logic of rename, which does not shrink with the clock
+   * - Writeback inputs
+     - 640 ps outside
+     - 640 ps outside
+     - set by the execution cluster and the wire from the distant ALUs
+   * - Issue outputs
+     - 470 ps outside
+     - 470 ps outside
+     - set by the wire to the distant ALUs and their operand latches
+   * - ``clk`` period, mode ``shift``
+     - 10 ns
+     - 10 ns
+     - the tester's shift clock is not the core clock
+   * - Bank and payload macro power, for power and IR drop
+     - 2.0 and 1.0 mW
+     - 2.21 and 1.11 mW
+     - the estimates scale with the clock (1176/1066), rounded up
+   * - IR drop, grid track share, SLVT share, layers, utilization
+     - 3%, 30%, 25%, M1 to M7, 46% at the floorplan
+     - the same
+     - the same floorplan and grid
+   * - Issue rate and latency
+     - 4,000 ops a 1,000 cycles, 6 cycles
+     - the same
+     - the same RTL
+   * - Outline, pin shapes, pin order, ports
+     - as built
+     - release 1.0's, held unchanged
+     - the chip takes either grade under one abstract
+
+The interface budgets stay in absolute time, so the block's share of each
+port path shrinks by the whole 110 ps. Inside the block a dispatch input has
+536 ps to its register, a writeback input 426 ps, and an issue output and
+``disp_ready`` 596 and 536 ps from theirs. In the sign-off's timing release
+1.0's layout already met these at 1066 ps, the writeback inputs, the tightest,
+with +22 ps; the flow's more pessimistic extraction read three writeback
+paths 8 ps short (run 11). The reset input keeps its 400 ps outside, which leaves
+666 ps to the registers that it gates.
+
+Clocking
+~~~~~~~~
+
+The grade has the same clock, modes and tree as release 1.0. Only the period
+of mode ``func`` changes. The grade's constraints are release 1.0's with that
+period (``isq_7500_func.sdc`` for sign-off and ``isq_7500_flow.sdc`` for the
+layout), and mode ``shift`` reads release 1.0's own file.
+
+What the grade may change
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade may change cells and wires inside the outline: the size and
+threshold flavour of a cell, buffers, and the routing of the nets that these
+touch. It keeps the RTL, the netlist's registers, the floorplan, the macro
+placement, the power grid, the ports, the pin shapes and their order. The
+sign-off holds the ports, pins, pin order and outline frozen against release
+1.0's final layout, and the abstract written from the grade's layout must
+equal release 1.0's.
+
+At 1066 ps release 1.0's layout fails 1,287 endpoints down to -68.0 ps in the
+flow's timing, all at the slow corner in mode ``func`` (run 11, by class). The
+sign-off's extraction reads the layout about 16 ps better, which puts its
+count near 900 and its worst near -52 ps; run 11 did not time it there. They lie in
+the select loop and the register cache: wake flops to the slot, need and
+cached flops of the queues, wake flops to the cache data, cache tags to the
+slot flops, age flops to the need flops. The worst path's launch clock
+arrives 51 ps after its capture clock, but only about 14 ps of that is skew
+and the rest is the 5% derate on the branches that the two clocks do not
+share, so the time must come from the data path. The grade is closed by
+repairing the routed database: the release's ECO stage runs in rounds with
+the grade's constraints, each round resizing and swapping the flavour of
+cells on the failing paths, adding buffers where a load is too large,
+repairing hold at both corners and routing the changed nets again. A change
+of the RTL would need a report of a path that no change of cells and wires
+can close, and would go in as a patch applied to a copy.
