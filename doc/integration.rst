@@ -7,7 +7,9 @@ MHz, takes renamed micro-ops from rename on its west edge, issues them with
 their operands to the ALUs on its east edge, and takes the results back on the
 same edge. The die is 127.602 x 191.430 um. The layout of run 08 (RTL of commit
 1356fe1, the RTL freeze) holds 73,631 placed cells besides taps and fill, and
-twelve register-file macros.
+twelve register-file macros. Speed grade 7500 is the same block closed at
+937.5 MHz, with the same abstract, and the section "Speed grade 7500" below
+gives its views.
 
 These notes tell you what you receive and what the block expects from the chip
 around it. The behaviour at the ports is in the *Daylesford-ISQ interface*, and
@@ -590,6 +592,49 @@ The kit has no layout for either macro. The GDS holds each as an empty cell
 named after its master, and you must replace both cells with real layouts that
 match the kit's LEF of each master (outline, pins and supply pins). The block's
 DRC and LVS took the macros as their LEF pins.
+
+Speed grade 7500
+----------------
+
+Grade 7500 is the same block closed at 937.5 MHz (1066 ps) for a chip that
+pairs the core with LPDDR5X-7500 memory. Its RTL, floorplan, ports, pins and
+outline are release 1.0's, and its port budgets are the same in absolute
+time. Only cells and wires inside the outline differ: the grade's layout is
+release 1.0's routed layout after a repair at 1066 ps, in which cells changed
+size and threshold flavour and a few buffers were added. Take the views of
+the grade that your chip runs at.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - View
+     - Release 1.0 (850 MHz)
+     - Grade 7500 (937.5 MHz)
+   * - Layout
+     - ``build/views/isq.gds``
+     - ``build/7500/views/isq.gds``
+   * - Abstract
+     - ``views/isq.lef``
+     - ``views/isq.lef``, the same file: the abstract written from the
+       grade's layout must equal it byte for byte (``make views-7500``)
+   * - Timing models
+     - ``views/isq_slow.lib``, ``isq_typical.lib``, ``isq_fast.lib``
+     - ``views/7500/isq_slow.lib``, ``isq_typical.lib``, ``isq_fast.lib``
+   * - Netlist
+     - ``build/views/isq.v``
+     - ``build/7500/views/isq.v``
+   * - Parasitics
+     - ``build/views/isq_slow.spef`` and the other corners
+     - ``build/7500/views/isq_slow.spef`` and the other corners
+   * - Constraints
+     - ``build/views/isq_func.sdc`` (1176 ps), ``isq_shift.sdc``
+     - ``build/7500/views/isq_func.sdc`` (1066 ps), ``isq_shift.sdc``
+
+``make views-7500`` writes the grade's views, each timing model compared with
+the grade's flat layout as for release 1.0, and ``make signoff-7500`` signs the
+grade off. The two grades' timing models have the same cell and pins, and
+their libraries have the same names, so load one grade's models at a time.
 
 What was not checked
 --------------------
