@@ -264,3 +264,53 @@ requirements and the landed grid.
        marker. The flow's deck on the whole die did not finish (stopped at
        20 GB after 88 minutes), so no whole-die run covers it.
      - Run 08 (three draws of 52 windows); the whole-die run is still open
+
+Review of speed grade 7500
+--------------------------
+
+The plan of speed grade 7500 was read against the requirements, its proposed
+limits and release 1.0's sign-off reports, and its budgets were worked again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan took the 51 ps by which the worst path's launch clock
+       trails its capture clock as skew that the tree could give back. At the slow corner its launch register's clock
+       arrives at 235.5 ps and its capture register's at 221.8 ps, so only
+       13.7 ps is skew; the rest is the 5% derate on the branches that the
+       two clocks do not share. Balancing the tree would leave the path near
+       -37 ps.
+     - high
+     - Balancing is a minor lever. The time comes from the data path, whose
+       LVT and RVT cells and launch flop a Vt and sizing repair can take.
+     - Run 11 (launch and capture arrivals by class); run 12 (the grade's
+       layout after the repair)
+   * - G2
+     - The plan treated the shortfall as one path. About 900 endpoints fail,
+       led by wake flops, cache tags and age flops, and the review counted
+       about 720 that still fail with every endpoint's positive skew given
+       back, a figure that no run here repeats. Skew at the slot flops
+       cannot help alone, since the short paths into the need and cached
+       flops start at slot flops that fail themselves.
+     - high
+     - The grade is closed by attempts chosen from the measured endpoint
+       classes: a Vt and sizing repair of the routed database first, then
+       placement or synthesis again at the grade's clock if that misses.
+     - Run 11 (1,287 failing endpoints in the flow's timing, by class); run 12
+       (none left)
+   * - G3
+     - The plan scaled the interface budgets with the period (481, 581 and
+       427 ps). The delays outside come from rename, the execution cluster and
+       the wire to the distant ALUs, which do not shrink with the clock, so
+       scaling handed 43 to 59 ps of the neighbours' time to the block.
+     - medium
+     - The grade keeps 530, 640 and 470 ps, in the specification and in the
+       grade's limits, and the block's side of each port path shrinks.
+     - Run 12 (the grade's sign-off port budgets)
