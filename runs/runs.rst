@@ -125,3 +125,33 @@ the latest run are in signoff.csv.
      - 0 (52 windows)
      - 73,631
      - 10,046
+   * - :doc:`11-grade-7500-measure`
+     - a09bc96
+     - release 1.0's layout timed at 1066 ps, the flow's extraction
+     - -68.0
+     - -37,686
+     - +3.8
+     - 0
+     - not run
+     - 73,631
+     - 10,046
+   * - :doc:`12-grade-7500-eco`
+     - 4695cd9
+     - grade 7500: three ECO rounds, GDS, whole sign-off (clean checkout)
+     - +15.3
+     - 0.0
+     - +8.5
+     - 0
+     - 0 (52 windows)
+     - 73,712
+     - 10,061
+   * - :doc:`13-release-1.1`
+     - 4695cd9
+     - release 1.0 from a clean checkout with the release bars; the grade's release bars stopped before the audit ended
+     - +58.1
+     - 0.0
+     - +7.0
+     - 0
+     - 0 (52 windows)
+     - 73,631
+     - 10,046

@@ -13,3 +13,17 @@ isq,setup_slack_ns,0.058068
 isq,synth_cells,57296
 isq,timed_endpoints,37710
 isq,wire_length_um,731749
+isq_7500,bench_issue_latency_cycles,5
+isq_7500,bench_issue_per_kcycle,4000
+isq_7500,cell_area_um2,10061.3
+isq_7500,core_area_um2,23067.3
+isq_7500,die_area_um2,24426.9
+isq_7500,excepted_endpoints,0
+isq_7500,exceptions,2
+isq_7500,hold_slack_ns,0.00845
+isq_7500,period_ns,1.066
+isq_7500,power_mw,47.0732
+isq_7500,setup_slack_ns,0.015346
+isq_7500,synth_cells,57296
+isq_7500,timed_endpoints,37710
+isq_7500,wire_length_um,733786
