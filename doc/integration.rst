@@ -636,6 +636,16 @@ the grade's flat layout as for release 1.0, and ``make signoff-7500`` signs the
 grade off. The two grades' timing models have the same cell and pins, and
 their libraries have the same names, so load one grade's models at a time.
 
+The grade meets 1066 ps in mode ``func`` with +15.3 ps of setup slack at the
+slow corner and +8.5 ps of hold slack at the fast corner, and 10 ns in mode
+``shift`` with +5.72 ns (run 12). Its clock tree is release 1.0's, and the
+clock insertion check reads the same arrivals within 0.3 ps (a mean of
+231.0 ps at the flops at the slow corner). The workload draws 47.1 mW at
+937.5 MHz with the macros at 2.21 and 1.11 mW, and the static drop is 1.51%
+on VDD and 1.17% on VSS under the same feed as release 1.0. The port
+budgets, scan chains, reset and supply are as described above for release
+1.0.
+
 What was not checked
 --------------------
 
