@@ -7,7 +7,8 @@ from a 16-entry register cache in flip-flops or from a four-bank main register
 file (four 64 x 64 macros), and issues up to four ops a cycle with their
 operands and 92-bit payloads (eight 32 x 46 macros) to the ALUs on the east
 edge. Four writeback ports return results from the east. The block, `isq`, is
-one flat level on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz.
+one flat level on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz, and
+in speed grade 7500 at 937.5 MHz.
 
 <img src="runs/isq_final.png" width="300" alt="Routed layout of isq">
 
@@ -49,17 +50,82 @@ the project's own passed.
 | Four-state reset | no control output unknown | none, RTL and netlist | own reset check, run 09 | met |
 | Hand-off views | rebuilt views equal the committed ones | LEF and three Liberty files equal; each model no more than 1 ps better than the flat block | sign-off rebuilt, own model check, run 09 | met |
 
+## Speed grade 7500
+
+Grade 7500 is the same block closed at 937.5 MHz (1066 ps), for a chip that
+pairs the core with LPDDR5X-7500 memory and keeps the fabric bridge at 1:1. It
+has release 1.0's RTL, netlist, floorplan, ports and abstract, and the same
+interface budgets in absolute time. Its layout is release 1.0's routed layout
+after three rounds of the ECO stage at the grade's clock, which swapped about
+2,700 cells to a faster threshold flavour, resized about 560 and added 81
+buffers (run 12). `make signoff-7500` builds and signs it off in
+`build/7500`, and `signoff/isq_7500.toml` is its configuration. The section
+"Speed grade 7500" of the specification gives its budgets and what it may
+change, and the integration notes list the grade's views.
+
+<img src="runs/isq_7500_final.png" width="300" alt="Routed layout of isq, grade 7500">
+
+Figures are from run 12, a whole `make signoff-7500 SIGNOFF_FLAGS=--record`
+from a clean checkout of commit 4695cd9, unless the row says otherwise.
+**Grade 7500 is signed off**: that run gave SIGNOFF PASS (30 checks passed),
+and every check of the project's own passed on the grade's layout. Its figures
+stand in `runs/signoff.csv` under `isq_7500`. The release bars on the grade's
+build are still open (see Release 1.1).
+
+| Target | Limit | Measured | By | Status |
+|---|---|---|---|---|
+| Clock, mode func | 1066 ps at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup slack +15.3 ps | sign-off slack, run 12 | met |
+| Hold, both modes | SS and FF, 10 ps uncertainty | +8.5 ps at FF | sign-off slack, run 12 | met |
+| Scan shift, mode shift | 100 MHz | setup +5.72 ns at SS; 8 chains shift every pattern | sign-off slack, own scan check, run 12 | met |
+| Port budgets | disp 530 ps, wb 640 ps, iss 470 ps, as in release 1.0 | all port paths met in both modes; port registers within 21.2 ps of the mean arrival (own clock check) | sign-off slack, own clock insertion check, run 12 | met |
+| Frozen abstract | ports, pin shapes, pin order and outline of release 1.0's final layout | unchanged; the abstract written from the grade's layout equals `views/isq.lef` | sign-off frozen, own comparison in `make views-7500`, run 12 | met |
+| Clock tree | clock-pin slew at most 60 ps at TT | 26.6 ps; port registers within 19.1 ps of the mean arrival at SS; mean flop insertion 231.0 ps at SS (own check) | sign-off clocks, own clock insertion check, run 12 | met |
+| Constraints | sign-off sdc, constrained, exceptions | pass; the audit took 219 minutes a mode on a loaded machine, near its 240-minute limit | sign-off, run 12 | met |
+| Issue rate, latency | at least 4000 per 1000 cycles, at most 6 cycles | 4000, 5 | bench workload at 1066 ps, run 12 | met |
+| Static IR drop | at most 3% per rail, macros at 2.21 and 1.11 mW | VDD 1.51%, VSS 1.17% at 47.1 mW (macro powers are estimates) | sign-off ir and power, run 12 | met |
+| SLVT share | at most 25% of cells | 11.66% (8.89% in release 1.0) | own SLVT check, run 12 | met |
+| Grid share, layers, utilization | as release 1.0 | 10.19% and 16.41%; nothing above M7; 46.06% at the floorplan | own checks, run 12 | met |
+| DRC, LVS, routing | as release 1.0 | none in 52 of 260 windows; clean | sign-off drc, lvs, routing, run 12 | met |
+| Bench, gate-level simulation, equivalence | pass at 1066 ps; proved | pass; proved | sign-off bench, gatesim, equiv, rtl, run 12 | met |
+| Mutants | as release 1.0 | the same two survivors, proved harmless | sign-off mutants, run 12 | met |
+| Hand-off views | rebuilt models equal the committed ones | three Liberty files equal; each model no more than 1 ps better than the grade's flat layout | sign-off rebuilt, own model check, run 12 | met |
+
+CI validates the grade's configuration, signs off its design, bench and lock
+(the bench at 1066 ps), and runs the early sign-off of the grade's
+constraints on release 1.0's placed design. It leaves the grade's layout,
+timing, power, IR drop, DRC, LVS, views and the constraint audit on the routed
+layout to `make signoff-7500`.
+
+## Release 1.1
+
+Release 1.1's design, flow and sign-off files are those of commit 4695cd9. It
+adds speed grade 7500 to release 1.0,
+which stays as it was. A `make signoff SIGNOFF_FLAGS=--release` of release 1.0
+from a clean checkout of commit 4695cd9 gave SIGNOFF PASS, 30 checks passed,
+with figures equal to runs 09 and 10 (run 13). A `make signoff-7500
+SIGNOFF_FLAGS=--record` of the grade from a clean checkout of the same commit
+gave SIGNOFF PASS, 30 checks passed (run 12), and its figures match the table
+above. The release bars on the grade's build stand open: `signoff run
+signoff/isq_7500.toml --release` passed its first 25 checks (lock, rebuilt,
+frozen, slack, power, IR, DRC, LVS, gate-level simulation, mutants and the
+rest) and was stopped before its constraint audit ended, for lack of time
+(run 13). Later commits change only documents, records and the grade's
+recorded figures.
+
 ## Release 1.0
 
 Release 1.0 is commit 20882d6. A `make signoff` from a clean checkout of that
 commit gave SIGNOFF PASS with every own check passing (run 09), and
 `signoff run signoff/isq.toml --release` on the same build gave SIGNOFF PASS,
 30 checks passed, with the same figures (run 10). Nothing stands in
-`signoff/pending`. Later commits change documents, records, make targets and
-the proofs of the surviving mutants, not the design, constraints, layout flow
-or sign-off settings, apart from one log line of the grid script (its DEF is
-unchanged); the views that they rebuild are byte for byte the committed
-ones.
+`signoff/pending`. Later commits change documents, records, make targets,
+the proofs of the surviving mutants, the project's clock insertion check and
+the speed grade's files, not release 1.0's design, constraints, layout flow or
+sign-off limits. Of release 1.0's own scripts, the grid script gained one log
+line (its DEF is unchanged) and the view scripts read the functional
+constraints from a setting, so that the grade can give its own; the views that
+they rebuild are byte for byte the committed ones, which run 13 checked again
+from a clean checkout.
 
 ## RTL freeze
 
@@ -71,6 +137,13 @@ goes in as an ECO: the scripted stage `flow/eco.tcl` on the routed database,
 between routing and the final stage.
 
 ## Open items and known limits
+
+* Grade 7500's items are listed with its table above; the release bars on the grade's build (`signoff run
+  signoff/isq_7500.toml --release`) were not run to the end: the run was
+  stopped after 25 checks had passed, since its constraint audit needs about
+  3.7 hours on this machine. The grade's audit took 219 minutes a mode in
+  run 12, close to the 240 minutes that a patience of 12 allows; a slower or
+  busier machine would need a larger patience.
 
 * DRC is judged on sign-off's sample of windows (three draws of 52 of 260
   were clean). The flow's deck on the whole die did not finish: it was
@@ -104,6 +177,10 @@ scratch folder before the first build.
 | `make final gds` | Clock tree, repair, routing, the ECO stage, fill, extraction and the GDS |
 | `make views` | The hand-off views in `build/views`: GDS, LEF abstract, Liberty per corner (each checked against the flat block), netlist, SPEF per corner and SDC per mode; `make views-commit` copies the abstract and the models into `views/` |
 | `make signoff` | The whole layout and the views, the project's own checks, and the whole `signoff run` (`SIGNOFF_FLAGS=--record` or `--release` pass through) |
+| `make final-7500` | Speed grade 7500: the three ECO rounds on a copy of release 1.0's routed database, fill, extraction, GDS and picture in `build/7500` |
+| `make views-7500` | The grade's views in `build/7500/views`, its abstract compared with `views/isq.lef`; `make views-commit-7500` copies its models into `views/7500` |
+| `make paths-release-7500`, `make paths-7500` | Failing endpoints by class at 1066 ps, on release 1.0's layout and on the grade's |
+| `make signoff-7500` | The grade's layout, views, own checks and whole `signoff run signoff/isq_7500.toml` |
 | `make ir-strap-ends` | The static IR drop with the M7 straps fed only at their ends, the figure that the integration notes give the chip team |
 | `make mutant-proofs` | The proofs that the two surviving mutants change nothing at the ports (outside CI) |
 | `make model` | The Murphi models of the replay and eviction rules (outside CI; needs the Debian package rumur) |
