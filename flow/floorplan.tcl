@@ -32,6 +32,18 @@ set buffer_area [expr {$port_count * [master_area [$db findMaster $port_buffer_c
 log [format "cells %.1f um2 (%d flops at scan area), macros %.1f um2, port buffers %.1f um2" \
     $cell_area $flop_count $macro_area $buffer_area]
 
+# Add the spare cell groups, where the settings plan them
+if {[info exists spare_cells]} {
+    set group_area [expr {$spare_ties_per_group * [master_area [$db findMaster $spare_tie_cell]]}]
+    foreach {kind master_name} $spare_cells {
+        set group_area [expr {$group_area + [master_area [$db findMaster $master_name]]}]
+    }
+    set spare_groups [expr {$spare_rows * ($spare_west_columns + $spare_east_columns)}]
+    set spare_area [expr {$spare_groups * $group_area}]
+    set cell_area [expr {$cell_area + $spare_area}]
+    log [format "spare cells %.1f um2 (%d groups of %.2f um2)" $spare_area $spare_groups $group_area]
+}
+
 # Size the die for a core of the given area, 1.5 times as tall as wide
 foreach lib [$db getLibs] {
     set site_master [$lib findSite $site]

@@ -50,7 +50,16 @@ set bank_height [microns [$bank_master getHeight]]
 # between them. The payload pins face west to the dispatch and queue logic
 # that writes and addresses them. The bank pins face east to the writeback
 # and operand logic.
-set payload_x [snap [expr {$core_left + $payload_column_x * ($core_right - $core_left)}] $grid_x floor]
+if {[info exists east_strip_cell_area]} {
+    # Size the east strip for its logic at the placement density
+    set strip_width [expr {$east_strip_cell_area / $place_density / ($core_top - $core_bottom)}]
+    set column_east [expr {$core_right - $strip_width}]
+    set payload_x [snap [expr {$column_east - $halo_x - $bank_width - 2 * $halo_x - $payload_width}] $grid_x floor]
+    log [format "east strip %.2f um wide for %.0f um2 of cells, payload column at %.3f of the core width" \
+        $strip_width $east_strip_cell_area [expr {($payload_x - $core_left) / ($core_right - $core_left)}]]
+} else {
+    set payload_x [snap [expr {$core_left + $payload_column_x * ($core_right - $core_left)}] $grid_x floor]
+}
 set bank_x [snap [expr {$payload_x + $payload_width + 2 * $halo_x}] $grid_x ceil]
 if {$bank_x + $bank_width + $halo_x > $core_right} {
     fail "bank column does not fit inside the core"

@@ -5,10 +5,10 @@ open_stage
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Collect the scan flops with their centres
+# Collect the scan flops with their centres, spare flops left out
 set flops {}
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         set box [$inst getBBox]
         lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
