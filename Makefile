@@ -270,9 +270,10 @@ early: $(FLOW)/place.odb
 
 # Continuous integration: the function checks, the flow through global
 # placement with its checks, the equivalence of that netlist with the RTL, the
-# early sign-off of its constraints and taps, and the checks' self-tests
+# early sign-off of its constraints and taps, the checks' self-tests, and the
+# early checks of the grade and of the compact outline
 .PHONY: ci ci-function ci-early ci-$(GRADE)
-ci: ci-function flow-ci equiv-ci equiv-selftest ci-early selftest-checks ci-$(GRADE)
+ci: ci-function flow-ci equiv-ci equiv-selftest ci-early selftest-checks ci-$(GRADE) ci-compact
 
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
@@ -434,5 +435,169 @@ ci-$(GRADE): $(FLOW)/global_place.odb
 signoff-slack-$(GRADE): $(GRADE_SIGNOFF_INPUTS)
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/slack-$(GRADE)
 
+# Compact outline: release 1.0's synthesized netlist laid out anew in a
+# smaller die, with spare cells, under its own settings and build folder
+COMPACT := compact
+COMPACT_BUILD := $(BUILD)/$(COMPACT)
+COMPACT_FLOW := $(COMPACT_BUILD)/flow
+COMPACT_VIEWS := $(COMPACT_BUILD)/views
+COMPACT_SETTINGS := flow/settings_$(COMPACT).tcl
+COMPACT_SOURCES := $(FLOW_SOURCES) $(COMPACT_SETTINGS)
+COMPACT_CONFIG := signoff/$(TOP)_$(COMPACT).toml
+COMPACT_UTILIZATION_PCT := 58
+
+.PHONY: floorplan-$(COMPACT) place-$(COMPACT) place-report-$(COMPACT) final-$(COMPACT) views-$(COMPACT) \
+	views-commit-$(COMPACT) check-floorplan-$(COMPACT) layout-checks-$(COMPACT) signoff-$(COMPACT) \
+	signoff-slack-$(COMPACT) ir-strap-ends-$(COMPACT) ci-$(COMPACT)
+
+# One stage of the derivative: $(1) stage, $(2) inputs, the database first
+define compact_stage
+$(COMPACT_FLOW)/$(1).sum: flow/$(1).tcl $(COMPACT_SOURCES) $(2) FORCE
+	$$(stamp)
+
+$(COMPACT_FLOW)/$(1).odb: $(COMPACT_FLOW)/$(1).sum
+	$$(call run_stage_with,$(1),$(firstword $(2)),$(COMPACT_FLOW)/logs/$(1).log,$(COMPACT_SETTINGS))
+endef
+
+$(eval $(call compact_stage,floorplan,$(NETLIST) $(STACK_LEF)))
+$(eval $(call compact_stage,macros,$(COMPACT_FLOW)/floorplan.odb))
+$(eval $(call compact_stage,pins,$(COMPACT_FLOW)/macros.odb))
+$(eval $(call compact_stage,taps,$(COMPACT_FLOW)/pins.odb))
+$(eval $(call compact_stage,spares,$(COMPACT_FLOW)/taps.odb))
+$(eval $(call compact_stage,grid,$(COMPACT_FLOW)/spares.odb))
+$(eval $(call compact_stage,scan_swap,$(COMPACT_FLOW)/grid.odb))
+$(eval $(call compact_stage,first_place,$(COMPACT_FLOW)/scan_swap.odb))
+$(eval $(call compact_stage,scan_stitch,$(COMPACT_FLOW)/first_place.odb))
+$(eval $(call compact_stage,global_place,$(COMPACT_FLOW)/scan_stitch.odb))
+$(eval $(call compact_stage,place,$(COMPACT_FLOW)/global_place.odb))
+$(eval $(call compact_stage,cts,$(COMPACT_FLOW)/place.odb))
+$(eval $(call compact_stage,repair,$(COMPACT_FLOW)/cts.odb flow/corners.tcl))
+$(eval $(call compact_stage,global_route,$(COMPACT_FLOW)/repair.odb flow/corners.tcl))
+$(eval $(call compact_stage,route,$(COMPACT_FLOW)/global_route.odb flow/corners.tcl))
+$(eval $(call compact_stage,eco,$(COMPACT_FLOW)/route.odb flow/corners.tcl))
+$(eval $(call compact_stage,final,$(COMPACT_FLOW)/eco.odb flow/corners.tcl))
+
+floorplan-$(COMPACT): $(COMPACT_FLOW)/grid.odb
+place-$(COMPACT): $(COMPACT_FLOW)/place.odb
+final-$(COMPACT): $(COMPACT_FLOW)/final.odb $(COMPACT_FLOW)/final.gds $(COMPACT_FLOW)/$(TOP)_final.png
+
+$(COMPACT_FLOW)/grid.def: $(COMPACT_FLOW)/grid.odb
+	@test -f $@ || { echo "$@ was not written by the grid stage"; exit 1; }
+
+$(COMPACT_FLOW)/global_place.def $(COMPACT_FLOW)/global_place.v: $(COMPACT_FLOW)/global_place.odb
+	@test -f $@ || { echo "$@ was not written by the global placement stage"; exit 1; }
+
+$(COMPACT_FLOW)/final.def $(COMPACT_FLOW)/final.v $(COMPACT_FLOW)/final.spef: $(COMPACT_FLOW)/final.odb
+	@test -f $@ || { echo "$@ was not written by the final stage"; exit 1; }
+
+$(COMPACT_FLOW)/gds.sum: flow/gds.py $(COMPACT_FLOW)/final.def $(STACK_LEF) FORCE
+	$(stamp)
+
+$(COMPACT_FLOW)/final.gds: $(COMPACT_FLOW)/gds.sum
+	$(call run_gds,$(COMPACT_FLOW)/final.def,$@)
+
+$(COMPACT_FLOW)/final_picture.sum: flow/picture.tcl flow/common.tcl flow/settings.tcl $(COMPACT_FLOW)/final.def FORCE
+	$(stamp)
+
+$(COMPACT_FLOW)/$(TOP)_final.png: $(COMPACT_FLOW)/final_picture.sum
+	$(call run_picture,$(COMPACT_FLOW)/final.def,$@)
+
+# Placed timing, region densities, congestion and a picture of the placed
+# derivative
+place-report-$(COMPACT): $(COMPACT_FLOW)/place_report.done $(COMPACT_FLOW)/$(TOP)_placed.png
+
+$(COMPACT_FLOW)/place_report.sum: flow/report.tcl $(COMPACT_SOURCES) $(COMPACT_FLOW)/place.odb FORCE
+	$(stamp)
+
+$(COMPACT_FLOW)/place_report.done: $(COMPACT_FLOW)/place_report.sum
+	$(call run_stage_with,report,$(COMPACT_FLOW)/place.odb,$(COMPACT_FLOW)/logs/place_report.log,$(COMPACT_SETTINGS))
+	@touch $@
+
+$(COMPACT_FLOW)/placed_picture.sum: flow/picture.tcl flow/common.tcl flow/settings.tcl $(COMPACT_FLOW)/place.odb FORCE
+	$(stamp)
+
+$(COMPACT_FLOW)/$(TOP)_placed.png: $(COMPACT_FLOW)/placed_picture.sum
+	$(call run_picture,$(COMPACT_FLOW)/place.def,$@)
+
+# Floorplan and scan check of the placed derivative, against its own
+# utilization target
+check-floorplan-$(COMPACT): export CHECK_DB := $(COMPACT_FLOW)/global_place.odb
+check-floorplan-$(COMPACT): export CHECK_NETLIST := $(NETLIST)
+check-floorplan-$(COMPACT): export FLOW_SETTINGS := $(COMPACT_SETTINGS)
+check-floorplan-$(COMPACT): export CHECK_UTILIZATION := 0.$(COMPACT_UTILIZATION_PCT)
+
+check-floorplan-$(COMPACT): $(COMPACT_FLOW)/global_place.odb $(NETLIST)
+	$(call run_script,scripts/check_floorplan.tcl,$(COMPACT_FLOW)/logs/check_floorplan.log)
+
+# Hand-off views of the derivative, with its own abstract
+views-$(COMPACT): $(COMPACT_VIEWS)/$(TOP).lef $(COMPACT_VIEWS)/$(TOP).gds $(VIEW_MODES:%=$(COMPACT_VIEWS)/$(TOP)_%.sdc) \
+	$(VIEW_CORNERS:%=$(COMPACT_VIEWS)/$(TOP)_%.lib)
+
+$(eval $(call view_rules,$(COMPACT_FLOW),$(COMPACT_VIEWS),$(COMPACT_SETTINGS)))
+
+views-commit-$(COMPACT): views-$(COMPACT)
+	mkdir -p views/$(COMPACT)
+	cp $(COMPACT_VIEWS)/$(TOP).lef $(VIEW_CORNERS:%=$(COMPACT_VIEWS)/$(TOP)_%.lib) views/$(COMPACT)/
+
+# Project checks on the derivative's layout, spare cells included
+COMPACT_CHECK_FILES := FINAL_GDS=$(COMPACT_FLOW)/final.gds FINAL_DEF=$(COMPACT_FLOW)/final.def \
+	FINAL_NETLIST=$(COMPACT_FLOW)/final.v FINAL_DB=$(COMPACT_FLOW)/final.odb FINAL_SPEF=$(COMPACT_FLOW)/final.spef \
+	FLOORPLAN_DEF=$(COMPACT_FLOW)/grid.def UTILIZATION_TARGET_PCT=$(COMPACT_UTILIZATION_PCT) \
+	CLOCK_BUILD=$(COMPACT_BUILD)/checks/clock SCAN_BUILD=$(COMPACT_BUILD)/checks/scan
+
+layout-checks-$(COMPACT): $(COMPACT_FLOW)/final.gds $(COMPACT_FLOW)/final.def $(COMPACT_FLOW)/final.v \
+	$(COMPACT_FLOW)/final.spef $(COMPACT_FLOW)/grid.def
+	$(MAKE) --no-print-directory $(LAYOUT_CHECKS) check-spare-cells $(COMPACT_CHECK_FILES)
+
+# Make the spare cell check fail on copies of the placed derivative with one
+# group short of its XOR2, and with a spare inverter's output joined to a tie
+# net
+.PHONY: selftest-spare-cells
+selftest-spare-cells: $(COMPACT_FLOW)/global_place.def
+	mkdir -p $(CHECKS_BUILD)/selftest
+	sed -e 's/spare_3_2_xor2/logic_3_2_xor2/g' $< > $(CHECKS_BUILD)/selftest/spare_missing.def
+	$(EXPECT_FAIL) --check spare_cells -- $(CHECKS_MAKE) check-spare-cells \
+		SPARE_DEF=$(CHECKS_BUILD)/selftest/spare_missing.def
+	sed -e 's/( spare_0_0_tie_0 L )/( spare_0_0_tie_0 L ) ( spare_0_0_inv_0 Y )/' $< \
+		> $(CHECKS_BUILD)/selftest/spare_output.def
+	$(EXPECT_FAIL) --check spare_cells -- $(CHECKS_MAKE) check-spare-cells \
+		SPARE_DEF=$(CHECKS_BUILD)/selftest/spare_output.def
+
+COMPACT_SIGNOFF_INPUTS := $(NETLIST) $(FLOW)/final.def $(COMPACT_FLOW)/final.def $(COMPACT_FLOW)/final.gds \
+	$(MACRO_POWER_VIEWS)
+
+signoff-$(COMPACT): layout-checks-$(COMPACT) $(COMPACT_SIGNOFF_INPUTS) views-$(COMPACT)
+	signoff run $(COMPACT_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full-$(COMPACT) $(SIGNOFF_FLAGS)
+
+signoff-slack-$(COMPACT): $(COMPACT_SIGNOFF_INPUTS)
+	signoff run $(COMPACT_CONFIG) -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/slack-$(COMPACT)
+
+# Static IR drop of the derivative with each M7 strap fed only at its ends
+COMPACT_STRAP_END_CONFIG := $(COMPACT_BUILD)/feed/$(TOP)-strap-ends.toml
+
+ir-strap-ends-$(COMPACT): export FEED_DB := $(COMPACT_FLOW)/final.odb
+ir-strap-ends-$(COMPACT): export FEED_CONFIG := $(COMPACT_STRAP_END_CONFIG)
+ir-strap-ends-$(COMPACT): export FEED_BASE_CONFIG := $(COMPACT_CONFIG)
+ir-strap-ends-$(COMPACT): $(COMPACT_SIGNOFF_INPUTS)
+	$(call run_script,scripts/strap_end_feed.tcl,$(COMPACT_BUILD)/feed/strap_end_feed.log)
+	@echo "ir-strap-ends-$(COMPACT): the drop is a figure for the chip, so a verdict of FAIL is expected"
+	signoff run $(COMPACT_STRAP_END_CONFIG) -j $(THREADS) --only ir --out $(BUILD)/signoff/ir-strap-ends-$(COMPACT) \
+	    || test $$? -eq 1
+	@grep -E '"name": "drop/' $(BUILD)/signoff/ir-strap-ends-$(COMPACT)/report.json > /dev/null \
+	    || { echo "ir-strap-ends-$(COMPACT): FAIL, no drop figure in the report"; exit 1; }
+
+# Continuous integration of the derivative: its configuration, its
+# floorplan through global placement with the floorplan check, and the early
+# sign-off of its constraints and taps. Its routing, timing and views are
+# left to make signoff-$(COMPACT).
+ci-$(COMPACT): $(COMPACT_FLOW)/global_place.odb $(MACRO_POWER_VIEWS)
+	signoff validate $(COMPACT_CONFIG)
+	$(MAKE) --no-print-directory check-floorplan-$(COMPACT)
+	$(MAKE) --no-print-directory check-utilization $(COMPACT_CHECK_FILES)
+	$(MAKE) --no-print-directory check-spare-cells SPARE_DEF=$(COMPACT_FLOW)/global_place.def
+	$(MAKE) --no-print-directory selftest-spare-cells
+	signoff run $(COMPACT_CONFIG) -j $(THREADS) --early $(COMPACT_FLOW)/global_place.def \
+	    --out $(BUILD)/signoff/ci-early-$(COMPACT)
+
 clean-flow:
-	rm -rf $(BUILD)/stack $(BUILD)/synth $(FLOW) $(VIEWS) $(BUILD)/macros $(GRADE_BUILD)
+	rm -rf $(BUILD)/stack $(BUILD)/synth $(FLOW) $(VIEWS) $(BUILD)/macros $(GRADE_BUILD) $(COMPACT_BUILD)

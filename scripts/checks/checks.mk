@@ -62,6 +62,22 @@ check-utilization:
 		--clock $(CLOCK_PORT) --port-buffer $(PORT_BUFFER) \
 		--target-pct $(UTILIZATION_TARGET_PCT) --tolerance-pct $(UTILIZATION_TOLERANCE_PCT)
 
+# Spare cell groups of a layout, on the grid that the derivative's settings
+# lay: rows across the core, columns in the regions beside the macro column
+SPARE_DEF ?= $(FINAL_DEF)
+SPARE_ROWS := 9
+SPARE_WEST_COLUMNS := 4
+SPARE_EAST_COLUMNS := 2
+SPARE_MAX_PITCH_UM := 20
+SPARE_FLOPS ?= 1
+MACRO_HALO_X_UM := 1.728
+
+.PHONY: check-spare-cells
+check-spare-cells:
+	$(OPENROAD_PYTHON) scripts/checks/spare_cells.py --def $(SPARE_DEF) $(LEF_OPTIONS) \
+		--rows $(SPARE_ROWS) --west-columns $(SPARE_WEST_COLUMNS) --east-columns $(SPARE_EAST_COLUMNS) \
+		--max-pitch $(SPARE_MAX_PITCH_UM) --halo $(MACRO_HALO_X_UM) --flops $(SPARE_FLOPS)
+
 # Clock insertion delay and port register skew of the final layout, one
 # router session for each corner
 FINAL_DB ?= build/flow/final.odb

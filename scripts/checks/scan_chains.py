@@ -131,10 +131,13 @@ def main(check):
     outputs = port_bits(check, top, arguments.scan_out)
     if len(inputs) != len(outputs):
         check.error(f"{len(inputs)} scan inputs against {len(outputs)} scan outputs")
-    scan_flops = [instance for instance in top.instances if SCAN_FLOP.match(instance.cell)]
-    plain_flops = [instance for instance in top.instances if PLAIN_FLOP.match(instance.cell)]
-    check.say(f"top module {top.name}: {len(top.instances)} instances, {len(scan_flops)} scan flops, "
-              f"{len(plain_flops)} flops without scan, {len(inputs)} chains")
+    # Leave spare cells out, which belong to no chain
+    logic = [instance for instance in top.instances if not instance.name.startswith("spare_")]
+    spares = len(top.instances) - len(logic)
+    scan_flops = [instance for instance in logic if SCAN_FLOP.match(instance.cell)]
+    plain_flops = [instance for instance in logic if PLAIN_FLOP.match(instance.cell)]
+    check.say(f"top module {top.name}: {len(top.instances)} instances, {spares} of them spare cells, "
+              f"{len(scan_flops)} scan flops, {len(plain_flops)} flops without scan, {len(inputs)} chains")
 
     # Trace each chain from its scan input
     problems = []
