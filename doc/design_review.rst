@@ -314,3 +314,57 @@ limits and release 1.0's sign-off reports, and its budgets were worked again.
      - The grade keeps 530, 640 and 470 ps, in the specification and in the
        grade's limits, and the block's side of each port path shrinks.
      - Run 12 (the grade's sign-off port budgets)
+
+Review of the compact outline
+-----------------------------
+
+The plan of the compact outline was read against the requirements, release
+1.0's floorplan, grid and pin scripts, its run records and the sign-off's
+rules, and its budgets were worked again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With the payload column at 0.64 of the core width, as in release 1.0,
+       the compact core leaves a strip of 20.1 x 167.6 um east of the
+       macros. The cache, operand selection, writeback and east port
+       registers (about 2,970 um2) would fill it to 88% at placement and
+       past 100% after repair, and push cache paths west across the macro
+       columns.
+     - high
+     - The strip is sized from its logic at the placement density (28.6 um,
+       the payload column at 0.562 of the width), and each region's density
+       is budgeted and reported at placement.
+     - Run 15 (densities of 0.621, 0.644 and 0.614 in the west region, the
+       macro column and the strip at placement)
+   * - C2
+     - The scan stitch takes every scan flop, so 54 spare flops would enter
+       the chains with tied inputs. Left out, the chain check would count 54
+       scan flops missing from the chains.
+     - high
+     - The stitch and the chain checks of the floorplan and of the final
+       netlist leave out every instance named ``spare_*``.
+     - Run 15 (floorplan check: 8,529 of 8,529 scan flops in eight chains);
+       run 16 (scan shift simulation of the final netlist)
+   * - C3
+     - A spare flop with its clock tied off leaves an unclocked register and
+       an unconstrained endpoint for each group, which the sign-off's
+       ``constrained`` check fails with no allow list to cover them.
+     - medium
+     - A spare flop joins the groups only with its clock on the tree, and only
+       if ``structure``, ``constrained`` and ``equiv`` pass on a trial layout.
+     - Run 15 (trial layout with spare flops)
+   * - C4
+     - The kit has no 2:1 multiplexer among its RVT cells, so the group as
+       first listed could not be built.
+     - medium
+     - The group holds an AO22 and an XOR2 beside the AOI22.
+     - The spare cell check on the final layout (run 16), and its self-test
+       on two bad copies of the placed layout

@@ -702,3 +702,198 @@ cells on the failing paths, adding buffers where a load is too large,
 repairing hold at both corners and routing the changed nets again. A change
 of the RTL would need a report of a path that no change of cells and wires
 can close, and would go in as a patch applied to a copy.
+
+Compact outline
+---------------
+
+A cost-down derivative of the chip shrinks the core, and the scheduler's slot
+with it. The compact outline is release 1.0's RTL and synthesized netlist at
+850 MHz, laid out again in a die of at most 19,750 um2 that is still 1.5
+times as tall as wide. It is a new base for later chips, so it also carries
+spare cells for metal-only fixes. Release 1.0 and grade 7500 stay as they
+are, and their layouts are rebuilt byte for byte. The derivative is release
+1.2, built with ``make final-compact`` into ``build/compact/`` and signed off
+with ``make signoff-compact``.
+
+Budgets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Release 1.0
+     - Compact outline
+     - Reason
+   * - Clock, modes, uncertainty, derates, corners
+     - 1176 ps in ``func``, 10 ns in ``shift``, 35 ps setup and 10 ps hold
+       uncertainty, 5% OCV, setup at SS, hold also at FF
+     - the same
+     - the same core clock and tester
+   * - Port budgets
+     - dispatch 530 ps, writeback 640 ps, issue 470 ps outside, in each mode
+     - the same
+     - the neighbours' logic and wires do not change
+   * - Macro power, IR drop, grid track share, SLVT share, layers
+     - 2.0 and 1.0 mW, 3%, 30%, 25%, M1 to M7
+     - the same
+     - the same macros, supply and stack
+   * - Issue rate and latency
+     - 4,000 ops a 1,000 cycles, 6 cycles
+     - the same
+     - the same RTL
+   * - Die
+     - 127.602 x 191.430 um (24,427 um2), 46% at the floorplan
+     - at most 19,750 um2, 1.5 : 1, 58% at the floorplan
+     - the smaller slot in the cost-down core
+   * - Ports, pin edges and pin order
+     - as built
+     - release 1.0's, held frozen; pin shapes and places are new
+     - the chip keeps its connections to the block
+
+Sizes
+~~~~~
+
+The utilization is counted as for release 1.0: every flop at its scan flop's
+area, the taps, a buffer on each port but ``clk``, the macros, and now the
+spare cells. The floorplan script sizes the die from that count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Cells, 8,529 flops at scan area
+     - 8,638.5
+   * - Port buffers
+     - 126.2
+   * - Macros
+     - 1,753.5
+   * - Spare cells, 54 groups of 1.41 um2
+     - 76.4
+   * - Taps, 3,316
+     - 96.7
+
+At 58% the core is 110.160 x 167.400 um (18,441 um2), and with release 1.0's
+margin of 2.16 um the die is 114.480 x 171.720 um (19,658 um2, 80.5% of
+release 1.0's). The spare cells take 0.9% of the standard-cell area. The
+project's utilization check reads 57.97% on the floorplan (run 15).
+
+The macro columns keep their shape. A port's band is 41.85 um tall, and its
+two payload macros need 37.9 um with their halos, so the payload column
+still stands in one piece, 8 x 16.8 um of macros in 167.4 um. The bank
+column needs 4 x 28.0 um. The pins keep their edges and order and spread over
+the shorter edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins in each band
+     - Pitch
+   * - East, issue and writeback of one port
+     - 306
+     - 0.130 um, every two or three M4 tracks
+   * - West, dispatch of one lane
+     - 122, and ``disp_ready`` between lanes 1 and 2
+     - 0.327 um, every six or seven M4 tracks
+   * - South, scan, ``clk``, ``rst_n``
+     - 19
+     - pairs 2.0 um apart
+
+Floorplan
+~~~~~~~~~
+
+The data flow and the topology are release 1.0's: dispatch along the west
+edge, the queues and the arbiter in a group at the centre, the payload
+column, the bank column, and the register cache with the operand selection in
+the strip between the bank column and the east edge. The same scripts place
+everything again by query in the new core.
+
+The strip east of the bank column is sized from the logic that it holds, and
+not as a share of the core width. The register cache, the operand selection,
+the writeback registers and the east port registers are about a third of the
+cells, 2,970 um2. At the placement density of 0.62 they need a strip 28.6 um
+wide, which puts the payload column at 0.562 of the core width (0.64 in
+release 1.0). Each region's density is reported at placement
+(``make place-report-compact``) and budgeted as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width (um)
+     - Budget
+     - Placed (run 15)
+   * - West of the macros: dispatch, status, queues, arbiter
+     - 60.2
+     - 0.62
+     - 0.621 (6,250 um2 in 10,070 um2)
+   * - Macro column, between and beside the macros
+     - 21.4
+     - 0.65
+     - 0.644 (455 um2 in 706 um2)
+   * - East strip: cache, operand selection, writeback, east ports
+     - 28.6
+     - 0.62
+     - 0.614 (2,942 um2 in 4,793 um2)
+
+The grid keeps its layers, widths, pitches and tie-down rule. With the same
+power in 20% less core, the static drop is expected near 1.7%.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups stand on a grid of nine rows across the core and of columns in
+each region beside the macro column: four in the west region and two in the
+east strip. That gives 54 groups, 18.6 um apart in rows, 15.0 um apart in
+the west and 14.3 um in the east, all within 20 um. The macro column holds no
+group, since its few cells lie within 10 um of a group on either side. Each
+group is placed and fixed before the logic (``flow/spares.tcl``), in two rows
+at its grid point, and holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Connection
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - two each
+     - inputs tied low, output open
+   * - ``BUFx2``, ``AOI22x1``, ``AO22x1``, ``XOR2x1``
+     - one each
+     - inputs tied low, output open
+   * - ``SDFHx1`` scan flop
+     - one
+     - clock on the tree; D, SI and SE tied low; QN open
+   * - ``TIELOx1``
+     - two
+     - each drives half of the group's inputs
+
+All are of the RVT flavour. The kit has no 2:1 multiplexer, so the AO22 and
+XOR2 stand in for one. The instances are named
+``spare_ROW_COLUMN_KIND``, and their gates and tie nets are set
+``dont_touch``, so that repair leaves them alone. The flop is not, because a
+``dont_touch`` flop stops the clock tree builder.
+
+A spare flop was kept only after the sign-off's ``structure``,
+``constrained`` and ``equiv`` checks passed on a trial layout with it (run
+15). Its clock joins the tree, which then needs 152 leaf buffers against 97
+without spare flops. The scan stitch and the project's chain check leave out
+every instance named ``spare_*``, so no spare flop enters a chain or counts
+as missing from one. The project's spare cell check reads that every grid point
+holds a full group of fixed cells, that every input is tied and every output
+open, and that the flop's clock is on the tree. It runs in ``make
+layout-checks-compact`` on the final layout and in CI on the placed one.
+
+What the derivative keeps and changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the RTL, the synthesized netlist, the constraints, the
+ports, the pin edges and the pin order, the clock and grid structure and
+the flow's stages. It changes the outline, the macro places, the pin shapes
+and places, and everything placed and routed, and it adds the spare cells.
+The sign-off holds the ports and pin order frozen against release 1.0's final
+layout. The abstract is new, with the same pin order, and the timing models
+are its own.
