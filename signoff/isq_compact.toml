@@ -3,10 +3,10 @@ include = "signoff/isq_compact.limits.toml"
 design = "design.json"
 
 # The timing audit traces each of the 1,732 ports before and after the clock
-# tree, one openroad session for each mode. It took 65 minutes for func and 60
-# for shift on a machine that ran other jobs beside it (run 09), and stopped at
-# a 60-minute time-out in run 06. A patience of 12 lets each tool run four
-# hours.
+# tree, one openroad session for each mode. On the derivative's layout the
+# constrained check, which waits for it, took 137 minutes with another
+# sign-off running beside it (run 15); release 1.0's audit took 65 minutes a
+# mode in run 09. A patience of 12 lets each tool run four hours.
 patience = 12
 
 # The derivative lays out release 1.0's synthesized netlist anew. A partial
