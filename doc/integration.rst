@@ -646,6 +646,159 @@ on VDD and 1.17% on VSS under the same feed as release 1.0. The port
 budgets, scan chains, reset and supply are as described above for release
 1.0.
 
+Compact outline
+---------------
+
+The compact outline (release 1.2) is release 1.0's netlist laid out again in
+a die of 114.480 x 171.720 um (19,658 um2), for the cost-down core's smaller
+slot. Its ports, clock, modes, port budgets, scan chains, reset and supply
+are release 1.0's, and so are the edge and the order of every pin. The
+outline, the pin places and shapes, the layout and the timing differ, so it
+has an abstract and models of its own. Take the views of the release that
+your chip uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - View
+     - Release 1.0
+     - Compact outline
+   * - Layout
+     - ``build/views/isq.gds``
+     - ``build/compact/views/isq.gds``
+   * - Abstract
+     - ``views/isq.lef``
+     - ``views/compact/isq.lef``, with the same pins in the same order
+   * - Timing models
+     - ``views/isq_slow.lib``, ``isq_typical.lib``, ``isq_fast.lib``
+     - ``views/compact/isq_slow.lib``, ``isq_typical.lib``, ``isq_fast.lib``
+   * - Netlist
+     - ``build/views/isq.v``
+     - ``build/compact/views/isq.v``, with the spare cells
+   * - Parasitics
+     - ``build/views/isq_slow.spef`` and the other corners
+     - ``build/compact/views/isq_slow.spef`` and the other corners
+   * - Constraints
+     - ``build/views/isq_func.sdc``, ``isq_shift.sdc``
+     - ``build/compact/views/isq_func.sdc``, ``isq_shift.sdc``, the same
+       constraints
+   * - Scan order
+     - ``build/flow/scan_stitch.chains.tsv``
+     - ``build/compact/flow/scan_stitch.chains.tsv``
+
+``make views-compact`` writes the derivative's views, each timing model
+compared with its flat layout, and ``make signoff-compact`` signs it off.
+Grade 7500's views go with release 1.0's outline only.
+
+The pins keep their layers and pin shapes of 0.024 x 0.084 um, and spread
+over the shorter edges. Coordinates are pin centres in run 15's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Spacing
+   * - West, ``disp_`` ports on M4
+     - 489
+     - 0.288 or 0.336 um (six or seven M4 tracks)
+   * - East, ``iss_`` and ``wb_`` ports on M4
+     - 1,224
+     - 0.096 or 0.144 um (two or three M4 tracks)
+   * - South, scan ports, ``clk`` and ``rst_n`` on M5
+     - 19
+     - ``clk`` at x = 57.228 um, ``scan_en`` and ``rst_n`` 2 um either side,
+       the pair of chain *i* near x = 9 + 13.77 *i* um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane or port
+     - West, dispatch lane (y)
+     - East, issue (y)
+     - East, writeback (y)
+   * - 0
+     - 128.892 to 168.396
+     - 138.396 to 168.492
+     - 128.796 to 138.300
+   * - 1
+     - 87.036 to 126.540
+     - 96.540 to 126.636
+     - 86.940 to 96.444
+   * - 2
+     - 45.180 to 84.684
+     - 54.732 to 84.780
+     - 45.084 to 54.588
+   * - 3
+     - 3.324 to 42.828
+     - 12.876 to 42.924
+     - 3.228 to 12.732
+
+``disp_ready`` stands at y = 85.884 um on the west edge. The M7 supply straps
+keep their width of 0.544 um and their pitch of 4.32 um, VDD and VSS
+alternating, with the first VSS strap 2.16 um from the west edge.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative holds 54 groups of spare cells for metal-only fixes, on a grid
+of nine rows 18.6 um apart, four columns 15.0 um apart west of the macros
+and two columns 14.3 um apart in the strip east of them. Each group stands in
+two rows of cells at its grid point, placed and fixed before the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In each group
+     - In all
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 108
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 108
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 108
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 54
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 54
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 54
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - 54
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 54
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 2
+     - 108
+
+The cells of group (*r*, *c*) are named ``spare_r_c_KIND``, for example
+``spare_3_2_xor2``, and their 76.4 um2 count in the utilization. Every gate
+and flop input is tied low through one of the group's two tie cells, whose
+nets are ``spare_r_c_low_0`` and ``spare_r_c_low_1``, and every output is
+open. The spare flop's clock is on the clock tree, so a fix can use it at
+once. It is in no scan chain: its SI and SE are tied low, and its QN is open.
+To use a spare, you cut its input from the tie net, connect its pins, and
+route the changed nets on the existing layers.
+
+The derivative's timing, power and drop figures, fed over the M7 straps as
+described under Static IR drop, are in the README's table of the compact
+outline, with the run that gave them. Fed only at the two ends of each of its
+M7 straps,
+it drops 9.45% on VDD and 9.65% on VSS from the feed points to its cells
+(66.2 mV and 67.5 mV, ``make ir-strap-ends-compact`` on run 15's layout),
+against 11.05% and 10.28% for release 1.0. The straps are 20 um shorter,
+which outweighs the higher current density.
+
 What was not checked
 --------------------
 

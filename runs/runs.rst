@@ -155,3 +155,13 @@ the latest run are in signoff.csv.
      - 0 (52 windows)
      - 73,631
      - 10,046
+   * - :doc:`15-compact-outline`
+     - 193d20f
+     - compact outline: planned floorplan at 58%, spare cells, routed with 0 router markers; spare flop trial (flow's extracted timing)
+     - +40.4
+     - 0.0
+     - +13.2
+     - 0
+     - not run
+     - 75,612
+     - 10,349

@@ -7,8 +7,9 @@ from a 16-entry register cache in flip-flops or from a four-bank main register
 file (four 64 x 64 macros), and issues up to four ops a cycle with their
 operands and 92-bit payloads (eight 32 x 46 macros) to the ALUs on the east
 edge. Four writeback ports return results from the east. The block, `isq`, is
-one flat level on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz, and
-in speed grade 7500 at 937.5 MHz.
+one flat level on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz, in
+speed grade 7500 at 937.5 MHz, and in the compact outline, a smaller die with
+spare cells.
 
 <img src="runs/isq_final.png" width="300" alt="Routed layout of isq">
 
@@ -96,6 +97,65 @@ constraints on release 1.0's placed design. It leaves the grade's layout,
 timing, power, IR drop, DRC, LVS, views and the constraint audit on the routed
 layout to `make signoff-7500`.
 
+## Compact outline
+
+The compact outline is release 1.0's RTL and synthesized netlist at 850 MHz,
+laid out again in a die of 114.480 x 171.720 um (19,658 um2, 80.5% of release
+1.0's) for the smaller slot of a cost-down core. It keeps release 1.0's
+ports, pin edges and pin order, clock, constraints and grid, carries 54 groups
+of spare cells for metal-only fixes, and has an abstract and timing models of
+its own in `views/compact/`. `make signoff-compact` builds and signs it off in
+`build/compact`, and `signoff/isq_compact.toml` is its configuration. The
+section "Compact outline" of the specification gives its budgets, sizes,
+floorplan and spare cells, and the integration notes list its views, pins and
+spare cells. The planned floorplan met the die target in the first attempt
+and routed without overflow or router markers (run 15).
+
+<img src="runs/isq_compact_final.png" width="270" alt="Routed layout of isq, compact outline">
+
+Figures are from run 16, the clean checkout of commit d7aeb59 that built the derivative with
+its views and own checks, and run 15 for the flow's timing and congestion, unless the row says otherwise.
+**The compact outline is not signed off yet**: its whole `signoff run
+signoff/isq_compact.toml` has not run, so the timing, power and IR rows below
+are the flow's own figures on the extracted layout, not the sign-off's. The
+sign-off's `structure`, `constrained` and `equiv` checks passed on the same
+layout (run 15, the spare flop trial, whose DEF equals the derivative's).
+
+| Target | Limit | Measured | By | Status |
+|---|---|---|---|---|
+| Die | at most 19,750 um2, 1.5 : 1 | 114.480 x 171.720 um (19,658 um2), aspect 1.5000 | floorplan stage, run 16 | met |
+| Utilization at the floorplan | 58%, spare cells included | 57.97% | own utilization check, run 16 | met |
+| Region densities at placement | 0.62 west and east of the macros | 0.621 west, 0.644 in the macro column, 0.614 in the east strip | placement report, run 15 | met |
+| Routing | no overflow, clean detailed route | no overflow on any layer, 0 router markers; the ECO stage changed nothing | flow, runs 15 and 16 | met |
+| Clock, mode func | 1176 ps at SS, 5% OCV, 35 ps setup uncertainty | setup +40.4 ps at the slow corner in the flow's extracted timing | flow, run 16 | sign-off open |
+| Hold | SS and FF, 10 ps uncertainty | +13.2 ps at the fast corner in the flow's extracted timing | flow, run 16 | sign-off open |
+| Ports and pin order | release 1.0's ports, pin edges and order | pins on their edges in release 1.0's order; the abstract lists them in release 1.0's order | own floorplan check, run 16 | sign-off frozen open |
+| Spare cells | groups at most 20 um apart, inputs tied, outputs open, no spare flop in a chain | 54 groups, 18.6, 15.0 and 14.3 um apart; all tied and open; 8,529 of 8,529 logic flops in the chains | own spare cell and chain checks, run 16 | met |
+| Grid track share | at most 30% on M6 and M7 | 10.42% and 16.27% | own grid check, run 16 | met |
+| SLVT share | at most 25% of cells | 7.29% | own SLVT check, run 16 | met |
+| Routing layers | nothing above M7 | no shape on M8, M9, V7, V8, V9 or Pad | own GDS layer check, run 16 | met |
+| Scan shift, four-state reset | every chain shifts; no control output unknown | pass, RTL and netlist | own scan and reset checks, run 16 | met |
+| Static IR drop, fed at the strap ends only | figure for the chip, not a limit | VDD 9.45%, VSS 9.65% (release 1.0: 11.05% and 10.28%) | `make ir-strap-ends-compact`, run 15's layout | measured |
+| Hand-off views | rebuilt views equal the committed ones | LEF and three Liberty files equal; each model within 1 ps of the flat layout | own comparison and model check, run 16 | sign-off rebuilt open |
+| Whole sign-off | SIGNOFF PASS | not run yet | `make signoff-compact` | open |
+
+CI validates the derivative's configuration, runs its flow through global
+placement with the floorplan check (58% at the floorplan, pins, macros,
+chains), the utilization and spare cell checks with the spare cell check's
+self-test, and the early sign-off of its constraints and taps on the placed
+design. It leaves the derivative's clock tree, routing, timing, power, IR
+drop, DRC, LVS, views, bench on its netlists and the constraint audit on the
+routed layout to `make signoff-compact`.
+
+## Release 1.2
+
+Release 1.2 adds the compact outline to releases 1.0 and 1.1, which stay as
+they are: a clean checkout with the derivative's changes rebuilt release
+1.0's final DEF byte for byte (SHA-256 8c5021c8..., runs 15 and 16), and the
+grade's as well (32669dd1..., run 15). Release 1.2 is not declared yet: the
+whole `make signoff-compact` and `signoff run signoff/isq_compact.toml
+--release` on its build have not run.
+
 ## Release 1.1
 
 Release 1.1's design, flow and sign-off files are those of commit 4695cd9. It
@@ -138,6 +198,10 @@ between routing and the final stage.
 
 ## Open items and known limits
 
+* The compact outline's whole sign-off (`make signoff-compact`) and its
+  release bars have not run; its table above shows the flow's timing and the
+  project's own checks.
+
 * Grade 7500's items are listed with its table above; the release bars on the grade's build (`signoff run
   signoff/isq_7500.toml --release`) were not run to the end: the run was
   stopped after 25 checks had passed, since its constraint audit needs about
@@ -172,7 +236,7 @@ scratch folder before the first build.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the design, bench, coverage and mutants, synthesis and layout through global placement with the floorplan check, the equivalence check of that netlist, the early sign-off of its constraints and taps, and the self-tests of the project's checks |
+| `make ci` | The test command: sign-off of the design, bench, coverage and mutants, synthesis and layout through global placement with the floorplan check, the equivalence check of that netlist, the early sign-off of its constraints and taps, the self-tests of the project's checks, and the early checks of grade 7500 and of the compact outline |
 | `make place` | Synthesis, floorplan, scan insertion and placement |
 | `make final gds` | Clock tree, repair, routing, the ECO stage, fill, extraction and the GDS |
 | `make views` | The hand-off views in `build/views`: GDS, LEF abstract, Liberty per corner (each checked against the flat block), netlist, SPEF per corner and SDC per mode; `make views-commit` copies the abstract and the models into `views/` |
@@ -182,6 +246,12 @@ scratch folder before the first build.
 | `make paths-release-7500`, `make paths-7500` | Failing endpoints by class at 1066 ps, on release 1.0's layout and on the grade's |
 | `make signoff-7500` | The grade's layout, views, own checks and whole `signoff run signoff/isq_7500.toml` |
 | `make ir-strap-ends` | The static IR drop with the M7 straps fed only at their ends, the figure that the integration notes give the chip team |
+| `make final-compact` | Compact outline: release 1.0's netlist laid out in the compact die with the spare cells, from the floorplan to fill, extraction, GDS and picture in `build/compact` |
+| `make place-report-compact` | The derivative's placed timing, the density of each region, the gcell usage of each layer and the placed picture |
+| `make check-floorplan-compact` | The floorplan and scan check of the placed derivative at its 58% target |
+| `make views-compact` | The derivative's views in `build/compact/views`, with its own abstract; `make views-commit-compact` copies the abstract and models into `views/compact` |
+| `make signoff-compact` | The derivative's layout, views, own checks (the spare cell check among them) and whole `signoff run signoff/isq_compact.toml` |
+| `make ir-strap-ends-compact` | The derivative's static IR drop with its M7 straps fed only at their ends |
 | `make mutant-proofs` | The proofs that the two surviving mutants change nothing at the ports (outside CI) |
 | `make model` | The Murphi models of the replay and eviction rules (outside CI; needs the Debian package rumur) |
 
