@@ -6,10 +6,9 @@ import re
 import sys
 from collections import Counter
 
-import odb
-
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_verdict import Check
+from layout_files import read_layout
 
 GROUP = re.compile(r"^spare_(?P<row>\d+)_(?P<column>\d+)_(?P<kind>\w+)$")
 FUNCTION = re.compile(r"^(?P<function>[A-Z0-9]+?)x[0-9p]+_ASAP7_75t_(?P<flavour>[A-Z]+)$")
@@ -33,18 +32,7 @@ def main(check):
     arguments = parser.parse_args()
 
     # Read the layout
-    database = odb.dbDatabase.create()
-    for path in arguments.lef + [arguments.def_file]:
-        if not os.path.isfile(path):
-            check.error(f"{path} not found")
-    for path in arguments.lef:
-        if odb.read_lef(database, path) is None and database.getTech() is None:
-            check.error(f"cannot read {path}")
-    check.say(f"reading DEF {arguments.def_file}")
-    chip = odb.read_def(database.getTech(), arguments.def_file)
-    if chip is None:
-        check.error(f"cannot read {arguments.def_file}")
-    block = chip.getBlock()
+    database, block = read_layout(check, arguments.lef, arguments.def_file)
     units = block.getDefUnits()
     core = block.getCoreArea()
 

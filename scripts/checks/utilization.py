@@ -6,10 +6,9 @@ import re
 import sys
 from collections import Counter
 
-import odb
-
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_verdict import Check
+from layout_files import read_layout
 
 FLOP = re.compile(r"^DFF(?P<edge>[HL])QN?x(?P<drive>\d+)_(?P<flavour>ASAP7_75t_\w+)$")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_\w+$")
@@ -33,20 +32,7 @@ def main(check):
     arguments = parser.parse_args()
 
     # Read the floorplan
-    database = odb.dbDatabase.create()
-    for path in arguments.lef + [arguments.def_file]:
-        if not os.path.isfile(path):
-            check.error(f"{path} not found")
-    for path in arguments.lef:
-        check.say(f"reading LEF {path}")
-        # A technology LEF returns no library, and a LEF that the parser rejects aborts the run.
-        if odb.read_lef(database, path) is None and database.getTech() is None:
-            check.error(f"cannot read {path}")
-    check.say(f"reading DEF {arguments.def_file}")
-    chip = odb.read_def(database.getTech(), arguments.def_file)
-    if chip is None:
-        check.error(f"cannot read {arguments.def_file}")
-    block = chip.getBlock()
+    database, block = read_layout(check, arguments.lef, arguments.def_file)
     core = block.getCoreArea()
     if core.dx() == 0 or core.dy() == 0:
         check.error("the DEF has no rows, so the core is unknown")
