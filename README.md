@@ -185,7 +185,12 @@ sign-off limits. Of release 1.0's own scripts, the grid script gained one log
 line (its DEF is unchanged) and the view scripts read the functional
 constraints from a setting, so that the grade can give its own; the views that
 they rebuild are byte for byte the committed ones, which run 13 checked again
-from a clean checkout.
+from a clean checkout. For the compact outline, the floorplan, macro and scan
+stitch scripts gained branches that only the derivative's settings take (the
+spare cells' area, the east strip's width from its logic, and spare flops
+left out of the chains), and the placement report prints each region's
+density and the gcell usage of each layer; release 1.0's final DEF is byte
+for byte the same after them (runs 15 and 16).
 
 ## RTL freeze
 
