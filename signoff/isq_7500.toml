@@ -3,11 +3,12 @@ include = "signoff/isq_7500.limits.toml"
 design = "design_7500.json"
 
 # The timing audit traces each of the 1,732 ports before and after the clock
-# tree, one openroad session for each mode. It took 65 minutes for func and 60
-# for shift on a machine that ran other jobs beside it (run 09), and stopped at
-# a 60-minute time-out in run 06. A patience of 12 lets each tool run four
-# hours.
-patience = 12
+# tree, one openroad session for each mode. On the grade's layout it took 219
+# minutes a mode with a second sign-off beside it (run 12), and in run 14 the
+# audit of mode shift took about 233 minutes and that of mode func more than
+# 245. That is more than two thirds of the time that a patience of 12 was
+# meant to give, so the patience is doubled.
+patience = 24
 
 # The grade keeps release 1.0's netlist and repairs its routed layout
 [files]
