@@ -165,3 +165,23 @@ the latest run are in signoff.csv.
      - not run
      - 75,612
      - 10,349
+   * - :doc:`14-release-1.1-bars`
+     - 4b27a7a
+     - grade 7500 with the release bars from a clean checkout; 25 checks passed, the constraint audit still running at the stop
+     - +15.3
+     - 0.0
+     - +8.5
+     - 0
+     - 0 (52 windows)
+     - 73,712
+     - 10,061
+   * - :doc:`16-compact-signoff`
+     - d7aeb59
+     - compact outline from a clean checkout: layout, views and own checks; whole sign-off not run
+     - +40.4 (flow)
+     - 0.0
+     - +13.2 (flow)
+     - 0
+     - not run
+     - 75,612
+     - 10,349

@@ -165,12 +165,17 @@ from a clean checkout of commit 4695cd9 gave SIGNOFF PASS, 30 checks passed,
 with figures equal to runs 09 and 10 (run 13). A `make signoff-7500
 SIGNOFF_FLAGS=--record` of the grade from a clean checkout of the same commit
 gave SIGNOFF PASS, 30 checks passed (run 12), and its figures match the table
-above. The release bars on the grade's build stand open: `signoff run
-signoff/isq_7500.toml --release` passed its first 25 checks (lock, rebuilt,
-frozen, slack, power, IR, DRC, LVS, gate-level simulation, mutants and the
-rest) and was stopped before its constraint audit ended, for lack of time
-(run 13). Later commits change only documents, records and the grade's
-recorded figures.
+above. The release bars on the grade's build stand open: a `make
+signoff-7500 SIGNOFF_FLAGS=--release` from a clean checkout of commit 4b27a7a
+(the same grade files, with the locked limits of the compact outline) passed
+25 checks, among them lock, rebuilt, frozen, slack, power, IR, DRC, LVS,
+gate-level simulation and mutants, but its constraint audit had not ended
+after 245 minutes in mode func (233 in mode shift) when the session's time
+ran out, so exceptions, clocks, constrained and sdc have no verdict (run 14).
+The grade's configuration now has a patience of 24 for later runs, because
+the audit needs more than two thirds of the time that 12 gave. Later commits
+change only documents, records, that patience and the grade's recorded
+figures.
 
 ## Release 1.0
 
@@ -207,12 +212,10 @@ between routing and the final stage.
   release bars have not run; its table above shows the flow's timing and the
   project's own checks.
 
-* Grade 7500's items are listed with its table above; the release bars on the grade's build (`signoff run
-  signoff/isq_7500.toml --release`) were not run to the end: the run was
-  stopped after 25 checks had passed, since its constraint audit needs about
-  3.7 hours on this machine. The grade's audit took 219 minutes a mode in
-  run 12, close to the 240 minutes that a patience of 12 allows; a slower or
-  busier machine would need a larger patience.
+* The release bars on grade 7500's build (`signoff run
+  signoff/isq_7500.toml --release`) have not run to the end: run 14 passed 25
+  checks, and its constraint audit was still running after 245 minutes in
+  mode func. The grade's patience is now 24 for the next run.
 
 * DRC is judged on sign-off's sample of windows (three draws of 52 of 260
   were clean). The flow's deck on the whole die did not finish: it was
