@@ -28,7 +28,7 @@ locked limits. It was stopped after 50 minutes and started again from
 
 The timer's reports of the slack check read +15.3 ps of setup slack at the
 slow corner and +8.5 ps of hold slack at the fast corner in mode ``func``,
-as in run 12. Every other check that ended passed as well: size, design, grid, structure,
+as in run 12. Every other check passed as well: size, design, grid, structure,
 lvs, crossings, equiv, rtl, bench, routing, macros, coverage, parasitics,
 electrical and corners, 25 in all, with antenna not applicable. The
 mutants check found the same two survivors as release 1.0, which ``make
@@ -40,15 +40,24 @@ The constraint audit
 The checks exceptions, clocks, constrained and sdc wait for the constraint
 audit, one session of the timer for each mode, which started about 47
 minutes into the sign-off. The session of mode shift ended after about 233
-minutes. That of mode func was still running after 245 minutes, when the
-session's time ran out for recording this run, so the four checks and the
-verdict are not known here. For its first 68 minutes the audit ran beside
-the compact outline's spare flop trial (run 15), a partial sign-off whose own
-audit also ran then. In run 12 the grade's audit took 219 minutes a mode
-beside a second sign-off.
+minutes and that of mode func after about 248. For its first 68 minutes the
+audit ran beside the compact outline's spare flop trial (run 15), a partial
+sign-off whose own audit also ran then. In run 12 the grade's audit took 219
+minutes a mode beside a second sign-off.
 
-Both figures are over two thirds of the 240 minutes that the configuration's
-comment gave for a patience of 12, so the grade's configuration now has a
-patience of 24 (commit e5717e7), with these times as the reason. Release 1.1's
-release bars therefore stand open: 25 checks passed, and the four checks of
-the audit did not end in this run.
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 17111 s
+   PASS  clocks       10 of 10 items passed, 17112 s
+   PASS  constrained  19 of 19 items passed, 17112 s
+   PASS  sdc          20 of 20 items passed, 17114 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS isq_7500: 31 passed; not applicable: antenna, levels, faults
+
+The release bars pass, and the figures equal run 12's (setup 0.015346 ns,
+hold 0.00845 ns, 47.073 mW, 10,061 um2 of cells). The whole make call took
+296 minutes. Both audit times are over two thirds of the 240 minutes that
+the configuration's comment gave for a patience of 12, so the grade's
+configuration now has a patience of 24 (commit e5717e7), with these times as
+the reason. The run used patience 12, as release 1.1 has it.

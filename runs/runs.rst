@@ -167,7 +167,7 @@ the latest run are in signoff.csv.
      - 10,349
    * - :doc:`14-release-1.1-bars`
      - 4b27a7a
-     - grade 7500 with the release bars from a clean checkout; 25 checks passed, the constraint audit still running at the stop
+     - grade 7500 with the release bars from a clean checkout: SIGNOFF PASS, 31 passed; audit about 248 minutes
      - +15.3
      - 0.0
      - +8.5

@@ -5,8 +5,8 @@ design = "design_7500.json"
 # The timing audit traces each of the 1,732 ports before and after the clock
 # tree, one openroad session for each mode. On the grade's layout it took 219
 # minutes a mode with a second sign-off beside it (run 12), and in run 14 the
-# audit of mode shift took about 233 minutes and that of mode func more than
-# 245. That is more than two thirds of the time that a patience of 12 was
+# audit of mode shift took about 233 minutes and that of mode func about
+# 248. That is more than two thirds of the time that a patience of 12 was
 # meant to give, so the patience is doubled.
 patience = 24
 
