@@ -177,11 +177,11 @@ the latest run are in signoff.csv.
      - 10,061
    * - :doc:`16-compact-signoff`
      - d7aeb59
-     - compact outline from a clean checkout: layout, views and own checks; whole sign-off not run
-     - +40.4 (flow)
+     - compact outline from a clean checkout: layout, views, own checks, and a partial sign-off without the audit (24 passed); whole sign-off not run
+     - +58.4
      - 0.0
-     - +13.2 (flow)
+     - +12.3
      - 0
-     - not run
+     - 0 (44 windows)
      - 75,612
      - 10,349
