@@ -113,8 +113,9 @@ and routed without overflow or router markers (run 15).
 
 <img src="runs/isq_compact_final.png" width="270" alt="Routed layout of isq, compact outline">
 
-Figures are from run 16, the clean checkout of commit d7aeb59 that built the derivative with
-its views and own checks, and run 15 for the flow's timing and congestion, unless the row says otherwise.
+Figures are from run 16, the clean checkout of commit d7aeb59 that built the
+derivative with its views and own checks and then ran a partial sign-off, and
+from run 15 for the densities and congestion, as each row says.
 **The compact outline is not signed off yet**: its whole `make
 signoff-compact` has not run. A partial `signoff run
 signoff/isq_compact.toml -j 8` on run 16's build passed the 24 checks that it
@@ -129,7 +130,7 @@ same layout in run 15.
 | Utilization at the floorplan | 58%, spare cells included | 57.97% | own utilization check, run 16 | met |
 | Region densities at placement | 0.62 west and east of the macros | 0.621 west, 0.644 in the macro column, 0.614 in the east strip | placement report, run 15 | met |
 | Routing | no overflow, clean detailed route | no overflow on any layer, 0 router markers; the ECO stage changed nothing | flow, runs 15 and 16 | met |
-| Clock, mode func | 1176 ps at SS, 5% OCV, 35 ps setup uncertainty | setup slack +58.4 ps (release 1.0: +58.1) | sign-off slack, partial run on run 16's build | met; clocks check open |
+| Clock, mode func | 1176 ps at SS, 5% OCV, 35 ps setup uncertainty | setup slack +58.4 ps (release 1.0: +58.1) | sign-off slack, partial run on run 16's build | met |
 | Hold | SS and FF, 10 ps uncertainty | +12.3 ps at FF | sign-off slack, partial run on run 16's build | met |
 | Ports and pin order | release 1.0's ports, pin edges and order | unchanged against release 1.0's final layout; the abstract lists the pins in release 1.0's order | sign-off frozen, partial run; own floorplan check, run 16 | met |
 | Spare cells | groups at most 20 um apart, inputs tied, outputs open, no spare flop in a chain | 54 groups, 18.6, 15.0 and 14.3 um apart; all tied and open; 8,529 of 8,529 logic flops in the chains | own spare cell and chain checks, run 16 | met |
@@ -143,7 +144,7 @@ same layout in run 15.
 | DRC, LVS, routing | as release 1.0 | none in 44 of 216 windows; clean | sign-off drc, lvs, routing, partial run | met |
 | Bench, gate-level simulation, equivalence | pass; proved | pass on the RTL and both netlists, 4000 ops a 1000 cycles, latency 5; proved | sign-off bench, gatesim, equiv, rtl, partial run | met |
 | Wire length, cell area | | 689,280 um and 10,349 um2 (release 1.0: 731,749 um and 10,046 um2) | sign-off, partial run | measured |
-| Constraint audit, coverage, mutants | sign-off clocks, sdc, constrained, exceptions, coverage, mutants | not run on this build | `make signoff-compact` | open |
+| Constraint audit, clock tree, coverage, mutants | sign-off clocks (clock-pin slew, port register skew), sdc, constrained, exceptions, coverage, mutants | not run on this build | `make signoff-compact` | open |
 | Whole sign-off | SIGNOFF PASS | not run yet | `make signoff-compact` | open |
 
 CI validates the derivative's configuration, runs its flow through global
