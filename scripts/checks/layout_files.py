@@ -6,7 +6,7 @@ import odb
 
 
 def read_layout(check, lef_paths, def_path):
-    """Read the LEFs, technology first, and a DEF; return the DEF's block."""
+    """Read the LEFs, technology first, and a DEF; return the database and the DEF's block."""
     database = odb.dbDatabase.create()
     for path in lef_paths + [def_path]:
         if not os.path.isfile(path):
