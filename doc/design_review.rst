@@ -352,7 +352,7 @@ rules, and its budgets were worked again.
      - The stitch and the chain checks of the floorplan and of the final
        netlist leave out every instance named ``spare_*``.
      - Run 15 (floorplan check: 8,529 of 8,529 scan flops in eight chains);
-       run 16 (scan shift simulation of the final netlist)
+       runs 16 and 17 (scan shift simulation of the final netlist)
    * - C3
      - A spare flop with its clock tied off leaves an unclocked register and
        an unconstrained endpoint for each group, which the sign-off's
@@ -360,11 +360,12 @@ rules, and its budgets were worked again.
      - medium
      - A spare flop joins the groups only with its clock on the tree, and only
        if ``structure``, ``constrained`` and ``equiv`` pass on a trial layout.
-     - Run 15 (trial layout with spare flops)
+     - Run 15 (trial layout with spare flops); run 17 (whole sign-off of the
+       final layout, ``constrained`` among its passed checks)
    * - C4
      - The kit has no 2:1 multiplexer among its RVT cells, so the group as
        first listed could not be built.
      - medium
      - The group holds an AO22 and an XOR2 beside the AOI22.
-     - The spare cell check on the final layout (run 16), and its self-test
+     - The spare cell check on the final layout (runs 16 and 17), and its self-test
        on two bad copies of the placed layout

@@ -820,6 +820,8 @@ These were never checked:
   seeds 2 and 3) found no other marker either. The flow's deck was also
   started on the whole die and stopped after 88 minutes at 20 GB of memory,
   before it reached the metal and via rules, so no whole-die DRC was run.
+  On the compact outline the sign-off read 44 of 216 windows, and two more
+  draws of 44 (seeds 2 and 3, run 17) found no other marker.
 * Antennas, because the kit has no antenna rules, and electromigration,
   because the technology LEF has no current limits.
 * Separate parasitics for the slow and fast corners, since the kit has one set

@@ -185,3 +185,13 @@ the latest run are in signoff.csv.
      - 0 (44 windows)
      - 75,612
      - 10,349
+   * - :doc:`17-compact-whole-signoff`
+     - 634b45a
+     - compact outline from a clean checkout: whole sign-off with the record, SIGNOFF PASS, 30 passed; audit about 118 minutes
+     - +58.4
+     - 0.0
+     - +12.3
+     - 0
+     - 0 (44 windows, and two more draws of 44)
+     - 75,612
+     - 10,349

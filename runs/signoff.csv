@@ -27,3 +27,17 @@ isq_7500,setup_slack_ns,0.015346
 isq_7500,synth_cells,57296
 isq_7500,timed_endpoints,37710
 isq_7500,wire_length_um,733786
+isq_compact,bench_issue_latency_cycles,5
+isq_compact,bench_issue_per_kcycle,4000
+isq_compact,cell_area_um2,10348.8
+isq_compact,core_area_um2,18440.8
+isq_compact,die_area_um2,19658.5
+isq_compact,excepted_endpoints,0
+isq_compact,exceptions,2
+isq_compact,hold_slack_ns,0.012349
+isq_compact,period_ns,1.176
+isq_compact,power_mw,42.3466
+isq_compact,setup_slack_ns,0.05841
+isq_compact,synth_cells,57296
+isq_compact,timed_endpoints,37710
+isq_compact,wire_length_um,689276

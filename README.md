@@ -113,39 +113,34 @@ and routed without overflow or router markers (run 15).
 
 <img src="runs/isq_compact_final.png" width="270" alt="Routed layout of isq, compact outline">
 
-Figures are from run 16, the clean checkout of commit d7aeb59 that built the
-derivative with its views and own checks and then ran a partial sign-off, and
-from run 15 for the densities and congestion, as each row says.
-**The compact outline is not signed off yet**: its whole `make
-signoff-compact` has not run. A partial `signoff run
-signoff/isq_compact.toml -j 8` on run 16's build passed the 24 checks that it
-ran (SIGNOFF PARTIAL), which left out coverage and mutants (the RTL and bench
-are release 1.0's) and the four checks of the constraint audit (clocks, sdc,
-constrained, exceptions); `constrained`, `structure` and `equiv` passed on the
-same layout in run 15.
+Figures are from run 17, the clean checkout of commit 634b45a whose `make
+signoff-compact SIGNOFF_FLAGS=--record` built the derivative with its views,
+ran the own checks and gave **SIGNOFF PASS** (30 passed), and from run 15 for
+the densities, the congestion and the strap-end IR drop, on a layout that is
+byte for byte the same.
 
 | Target | Limit | Measured | By | Status |
 |---|---|---|---|---|
-| Die | at most 19,750 um2, 1.5 : 1 | 114.480 x 171.720 um (19,658 um2), aspect 1.5000 | floorplan stage, run 16 | met |
-| Utilization at the floorplan | 58%, spare cells included | 57.97% | own utilization check, run 16 | met |
+| Die | at most 19,750 um2, 1.5 : 1 | 114.480 x 171.720 um (19,658 um2), aspect 1.5000 | floorplan stage, run 17 | met |
+| Utilization at the floorplan | 58%, spare cells included | 57.97% | own utilization check, run 17 | met |
 | Region densities at placement | 0.62 west and east of the macros | 0.621 west, 0.644 in the macro column, 0.614 in the east strip | placement report, run 15 | met |
-| Routing | no overflow, clean detailed route | no overflow on any layer, 0 router markers; the ECO stage changed nothing | flow, runs 15 and 16 | met |
-| Clock, mode func | 1176 ps at SS, 5% OCV, 35 ps setup uncertainty | setup slack +58.4 ps (release 1.0: +58.1) | sign-off slack, partial run on run 16's build | met |
-| Hold | SS and FF, 10 ps uncertainty | +12.3 ps at FF | sign-off slack, partial run on run 16's build | met |
-| Ports and pin order | release 1.0's ports, pin edges and order | unchanged against release 1.0's final layout; the abstract lists the pins in release 1.0's order | sign-off frozen, partial run; own floorplan check, run 16 | met |
-| Spare cells | groups at most 20 um apart, inputs tied, outputs open, no spare flop in a chain | 54 groups, 18.6, 15.0 and 14.3 um apart; all tied and open; 8,529 of 8,529 logic flops in the chains | own spare cell and chain checks, run 16 | met |
-| Grid track share | at most 30% on M6 and M7 | 10.42% and 16.27% | own grid check, run 16 | met |
-| SLVT share | at most 25% of cells | 7.29% | own SLVT check, run 16 | met |
-| Routing layers | nothing above M7 | no shape on M8, M9, V7, V8, V9 or Pad | own GDS layer check, run 16 | met |
-| Scan shift, four-state reset | every chain shifts; no control output unknown | pass, RTL and netlist | own scan and reset checks, run 16 | met |
+| Routing | no overflow, clean detailed route | no overflow on any layer, 0 router markers; the ECO stage changed nothing | flow, runs 15 to 17 | met |
+| Clock, mode func | 1176 ps at SS, 5% OCV, 35 ps setup uncertainty | setup slack +58.4 ps (release 1.0: +58.1) | sign-off slack, run 17 | met |
+| Hold | SS and FF, 10 ps uncertainty | +12.3 ps at FF | sign-off slack, run 17 | met |
+| Ports and pin order | release 1.0's ports, pin edges and order | unchanged against release 1.0's final layout; the abstract lists the pins in release 1.0's order | sign-off frozen and own floorplan check, run 17 | met |
+| Spare cells | groups at most 20 um apart, inputs tied, outputs open, no spare flop in a chain | 54 groups, 18.6, 15.0 and 14.3 um apart; all tied and open; 8,529 of 8,529 logic flops in the chains | own spare cell and chain checks, run 17 | met |
+| Grid track share | at most 30% on M6 and M7 | 10.42% and 16.27% | own grid check, run 17 | met |
+| SLVT share | at most 25% of cells | 7.29% | own SLVT check, run 17 | met |
+| Routing layers | nothing above M7 | no shape on M8, M9, V7, V8, V9 or Pad | own GDS layer check, run 17 | met |
+| Scan shift, four-state reset | every chain shifts; no control output unknown | pass, RTL and netlist | own scan and reset checks, run 17 | met |
 | Static IR drop, fed at the strap ends only | figure for the chip, not a limit | VDD 9.45%, VSS 9.65% (release 1.0: 11.05% and 10.28%) | `make ir-strap-ends-compact`, run 15's layout | measured |
-| Hand-off views | rebuilt views equal the committed ones | LEF and three Liberty files equal; each model within 1 ps of the flat layout | sign-off rebuilt, partial run; own model check, run 16 | met |
-| Static IR drop | at most 3% per rail, fed over its M7 supply pins | VDD 1.71%, VSS 1.36% at 42.3 mW (release 1.0: 1.37% and 1.06% at 42.5 mW; macro powers are estimates) | sign-off ir and power, partial run | met |
-| DRC, LVS, routing | as release 1.0 | none in 44 of 216 windows; clean | sign-off drc, lvs, routing, partial run | met |
-| Bench, gate-level simulation, equivalence | pass; proved | pass on the RTL and both netlists, 4000 ops a 1000 cycles, latency 5; proved | sign-off bench, gatesim, equiv, rtl, partial run | met |
-| Wire length, cell area | | 689,280 um and 10,349 um2 (release 1.0: 731,749 um and 10,046 um2) | sign-off, partial run | measured |
-| Constraint audit, clock tree, coverage, mutants | sign-off clocks (clock-pin slew, port register skew), sdc, constrained, exceptions, coverage, mutants | not run on this build | `make signoff-compact` | open |
-| Whole sign-off | SIGNOFF PASS | not run yet | `make signoff-compact` | open |
+| Hand-off views | rebuilt views equal the committed ones | LEF and three Liberty files equal; each model within 1 ps of the flat layout | sign-off rebuilt and own model check, run 17 | met |
+| Static IR drop | at most 3% per rail, fed over its M7 supply pins | VDD 1.71%, VSS 1.36% at 42.3 mW (release 1.0: 1.37% and 1.06% at 42.5 mW; macro powers are estimates) | sign-off ir and power, run 17 | met |
+| DRC, LVS, routing | as release 1.0 | none in 44 of 216 windows, nor in two more draws of 44; clean | sign-off drc, lvs, routing, run 17 | met |
+| Bench, gate-level simulation, equivalence | pass; proved | pass on the RTL and both netlists, 4000 ops a 1000 cycles, latency 5; proved | sign-off bench, gatesim, equiv, rtl, run 17 | met |
+| Wire length, cell area | | 689,276 um and 10,349 um2 (release 1.0: 731,749 um and 10,046 um2) | sign-off, run 17 | measured |
+| Constraint audit, clock tree, coverage, mutants | sign-off clocks (clock-pin slew, port register skew), sdc, constrained, exceptions, coverage, mutants | all pass; the audit took about 118 minutes a mode; release 1.0's two surviving mutants, proved harmless | sign-off, run 17 | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed; antenna, levels, faults and record not applicable; figures recorded | `make signoff-compact SIGNOFF_FLAGS=--record`, run 17 | met |
 
 CI validates the derivative's configuration, runs its flow through global
 placement with the floorplan check (58% at the floorplan, pins, macros,
@@ -158,12 +153,14 @@ routed layout to `make signoff-compact`.
 ## Release 1.2
 
 Release 1.2 adds the compact outline to releases 1.0 and 1.1, which stay as
-they are: a clean checkout with the derivative's changes rebuilt release
-1.0's final DEF byte for byte (SHA-256 8c5021c8..., runs 15 and 16), and the
-grade's as well (32669dd1..., run 15). Release 1.2 is not declared yet: the
-whole `make signoff-compact` and `signoff run signoff/isq_compact.toml
---release` on its build have not run. They wait for a session that can give
-the sign-off its constraint audit of two to four hours.
+they are: clean checkouts with the derivative's changes rebuilt release 1.0's
+final DEF byte for byte (SHA-256 8c5021c8..., runs 15 to 17), and the
+grade's as well (32669dd1..., run 15). A `make signoff-compact
+SIGNOFF_FLAGS=--record` from a clean checkout of commit 634b45a gave SIGNOFF
+PASS, 30 checks passed, with the figures of the compact table above (run
+17). Release 1.2 is not declared yet: `signoff run signoff/isq_compact.toml
+--release` on that build, which the sign-off runs apart from a recording
+run, has not finished.
 
 ## Release 1.1
 
@@ -214,15 +211,14 @@ between routing and the final stage.
 
 ## Open items and known limits
 
-* The compact outline's whole sign-off (`make signoff-compact`) and its
-  release bars have not run; a partial sign-off without the constraint audit,
-  coverage and mutants passed its 24 checks on run 16's build.
+* The compact outline's release bars have not finished; its whole sign-off
+  passed (run 17).
 
 * Grade 7500's constraint audit takes about four hours a mode (run 14); its
   patience is now 24.
 
 * DRC is judged on sign-off's sample of windows (three draws of 52 of 260
-  were clean). The flow's deck on the whole die did not finish: it was
+  were clean, and three of 44 of 216 on the compact outline in run 17). The flow's deck on the whole die did not finish: it was
   stopped after 88 minutes at 20 GB, before the metal and via rules.
 * The IR figure assumes that the chip lands its supply along the M7 straps.
   Fed only at the strap ends, the block drops 11.05% on VDD and 10.28% on VSS
