@@ -805,7 +805,10 @@ What was not checked
 The block signed off in run 09: a whole sign-off from a clean checkout of
 commit 20882d6 gave SIGNOFF PASS, and the project's own checks passed. The
 release sign-off on the same build also passed (run 10), and that commit is
-release 1.0. What the sign-off leaves out is listed here.
+release 1.0. The compact outline signed off in the same way from a clean
+checkout of commit 634b45a (run 17) and passed its release bars on that build
+(run 18), which makes release 1.2. What the sign-off leaves out is listed
+here.
 
 These were never checked:
 

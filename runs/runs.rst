@@ -195,3 +195,13 @@ the latest run are in signoff.csv.
      - 0 (44 windows, and two more draws of 44)
      - 75,612
      - 10,349
+   * - :doc:`18-compact-release`
+     - 634b45a
+     - compact outline's release bars on run 17's build: SIGNOFF PASS, 31 passed, figures equal to run 17's
+     - +58.4
+     - 0.0
+     - +12.3
+     - 0
+     - 0 (44 windows)
+     - 75,612
+     - 10,349

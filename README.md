@@ -141,6 +141,7 @@ byte for byte the same.
 | Wire length, cell area | | 689,276 um and 10,349 um2 (release 1.0: 731,749 um and 10,046 um2) | sign-off, run 17 | measured |
 | Constraint audit, clock tree, coverage, mutants | sign-off clocks (clock-pin slew, port register skew), sdc, constrained, exceptions, coverage, mutants | all pass; the audit took about 118 minutes a mode; release 1.0's two surviving mutants, proved harmless | sign-off, run 17 | met |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed; antenna, levels, faults and record not applicable; figures recorded | `make signoff-compact SIGNOFF_FLAGS=--record`, run 17 | met |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed, figures equal to the record | `signoff run signoff/isq_compact.toml --release` on run 17's build, run 18 | met |
 
 CI validates the derivative's configuration, runs its flow through global
 placement with the floorplan check (58% at the floorplan, pins, macros,
@@ -152,15 +153,16 @@ routed layout to `make signoff-compact`.
 
 ## Release 1.2
 
-Release 1.2 adds the compact outline to releases 1.0 and 1.1, which stay as
-they are: clean checkouts with the derivative's changes rebuilt release 1.0's
-final DEF byte for byte (SHA-256 8c5021c8..., runs 15 to 17), and the
-grade's as well (32669dd1..., run 15). A `make signoff-compact
-SIGNOFF_FLAGS=--record` from a clean checkout of commit 634b45a gave SIGNOFF
-PASS, 30 checks passed, with the figures of the compact table above (run
-17). Release 1.2 is not declared yet: `signoff run signoff/isq_compact.toml
---release` on that build, which the sign-off runs apart from a recording
-run, has not finished.
+Release 1.2's design, flow and sign-off files are those of commit 634b45a. It
+adds the compact outline to releases 1.0 and 1.1, which stay as they are:
+clean checkouts with the derivative's changes rebuilt release 1.0's final DEF
+byte for byte (SHA-256 8c5021c8..., runs 15 to 17), and the grade's as well
+(32669dd1..., run 15). A `make signoff-compact SIGNOFF_FLAGS=--record` from a
+clean checkout of commit 634b45a gave SIGNOFF PASS, 30 checks passed, with
+the figures of the compact table above (run 17), and `signoff run
+signoff/isq_compact.toml --release` on that build gave SIGNOFF PASS, 31
+checks passed, with the same figures (run 18). **Release 1.2 is released.**
+The sign-off takes the record and the release bars only in separate runs.
 
 ## Release 1.1
 
@@ -211,15 +213,15 @@ between routing and the final stage.
 
 ## Open items and known limits
 
-* The compact outline's release bars have not finished; its whole sign-off
-  passed (run 17).
+Nothing stands in `signoff/pending`, and every level passes its release bars.
+These limits remain:
 
 * Grade 7500's constraint audit takes about four hours a mode (run 14); its
-  patience is now 24.
-
+  patience is now 24. The compact outline's takes about two (runs 17, 18).
 * DRC is judged on sign-off's sample of windows (three draws of 52 of 260
-  were clean, and three of 44 of 216 on the compact outline in run 17). The flow's deck on the whole die did not finish: it was
-  stopped after 88 minutes at 20 GB, before the metal and via rules.
+  were clean, and three of 44 of 216 on the compact outline in run 17). The
+  flow's deck on the whole die did not finish: it was stopped after 88
+  minutes at 20 GB, before the metal and via rules.
 * The IR figure assumes that the chip lands its supply along the M7 straps.
   Fed only at the strap ends, the block drops 11.05% on VDD and 10.28% on VSS
   (run 08), which the integration notes give the chip team.
