@@ -139,7 +139,7 @@ byte for byte the same.
 | DRC, LVS, routing | as release 1.0 | none in 44 of 216 windows, nor in two more draws of 44; clean | sign-off drc, lvs, routing, run 17 | met |
 | Bench, gate-level simulation, equivalence | pass; proved | pass on the RTL and both netlists, 4000 ops a 1000 cycles, latency 5; proved | sign-off bench, gatesim, equiv, rtl, run 17 | met |
 | Wire length, cell area | | 689,276 um and 10,349 um2 (release 1.0: 731,749 um and 10,046 um2) | sign-off, run 17 | measured |
-| Constraint audit, clock tree, coverage, mutants | sign-off clocks (clock-pin slew, port register skew), sdc, constrained, exceptions, coverage, mutants | all pass; the audit took about 118 minutes a mode; release 1.0's two surviving mutants, proved harmless | sign-off, run 17 | met |
+| Constraint audit, clock tree, coverage, mutants | sign-off clocks (clock-pin slew, port register skew), sdc, constrained, exceptions, coverage, mutants | all pass; the audit took about 113 minutes for shift and 118 for func; release 1.0's two surviving mutants, proved harmless | sign-off, run 17 | met |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed; antenna, levels, faults and record not applicable; figures recorded | `make signoff-compact SIGNOFF_FLAGS=--record`, run 17 | met |
 | Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed, figures equal to the record | `signoff run signoff/isq_compact.toml --release` on run 17's build, run 18 | met |
 
