@@ -25,6 +25,18 @@ set_dont_use {
     DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHLx* DLLx* SDF* *xp*_ASAP7_75t_*
 }
 
+# Map onto the named cells alone, for a metal-only patch on spare cells
+if {[info exists ::env(SYNTH_ONLY_CELLS)] && $::env(SYNTH_ONLY_CELLS) ne ""} {
+    set barred {}
+    foreach cell [get_lib_cells *] {
+        set name [get_name $cell]
+        if {$name in $::env(SYNTH_ONLY_CELLS) || [string match fakeregfile* $name]} continue
+        lappend barred $name
+    }
+    puts "synth: only [llength $::env(SYNTH_ONLY_CELLS)] cells in use, [llength $barred] barred"
+    set_dont_use $barred
+}
+
 # Keep every register as written, with the value that the source stores
 set_reset_inputs rst_n
 set_register_policy keep
@@ -41,8 +53,18 @@ set gates [get_cells -hierarchical *.u_icg]
 puts "synth: [llength $gates] clock gates kept"
 if {[llength $gates]} { set_dont_touch $gates }
 
+# Keep the named nets, which a patch on spare cells connects to
+if {[info exists ::env(SYNTH_KEEP_NETS)] && $::env(SYNTH_KEEP_NETS) ne ""} {
+    set kept [get_nets -hierarchical $::env(SYNTH_KEEP_NETS)]
+    if {[llength $kept] != [llength $::env(SYNTH_KEEP_NETS)]} { error "kept nets: [llength $kept] found" }
+    puts "synth: [llength $kept] nets kept"
+    set_dont_touch $kept
+}
+
 # Synthesize, keeping the inner stages as hints for eqcheck
-synthesize -effort high -stages $report_dir/stages
+set effort high
+if {[info exists ::env(SYNTH_EFFORT)]} { set effort $::env(SYNTH_EFFORT) }
+synthesize -effort $effort -stages $report_dir/stages
 report_results
 
 # Count the SLVT cells, which may be at most a quarter of all cells
