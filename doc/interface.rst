@@ -139,6 +139,15 @@ Dispatch
   with a destination for each port in a group, sends a configuration packet in
   a group of its own, and follows the reuse rule of the specification.
 
+Dispatch throttle (release 1.3)
+  A two-bit phase counter is 0 in every cycle that follows a cycle with
+  ``rst_n`` = 0 and counts up by one, modulo 4, in every other cycle. The
+  phase of cycle *t* + 1 is the counter's value in cycle *t*. In release 1.3,
+  ``disp_ready`` is 1 in cycle *t* + 1 if and only if the two conditions
+  above hold and the throttle value held in cycle *t* allows the phase of
+  cycle *t* + 1 (register 6). The first cycle in which ``disp_ready`` can be
+  1 after a reset has phase 0.
+
 Issue
   ``iss_valid[p]`` = 1 in cycle *T* issues one op on port *p*. There is no
   ready. An op issues exactly once. ``iss_valid`` is 0 from the second cycle
@@ -206,6 +215,16 @@ cycle after the packet's D1 cycle.
      - 8
      - Cycles that the oldest candidate may be passed over under *cached
        first*; 0 turns the age-out off
+   * - 6
+     - dispatch throttle
+     - 2
+     - 0
+     - Phases in which ``disp_ready`` may be 1: 0 all, 1 phases 0 to 2, 2
+       phases 0 and 2, 3 phase 0 alone. Release 1.3 only.
+
+Register 6 exists only in release 1.3, the metal revision of the compact
+outline. Releases 1.0, 1.1 and 1.2 ignore it like any number not listed. In
+release 1.3 the dispatch handshake has one more condition, given below.
 
 Meeting requests
 ----------------

@@ -897,3 +897,170 @@ and places, and everything placed and routed, and it adds the spare cells.
 The sign-off holds the ports and pin order frozen against release 1.0's final
 layout. The abstract is new, with the same pin order, and the timing models
 are its own.
+
+Metal revision: dispatch throttle
+---------------------------------
+
+The cost-down chip caps its power when the package reaches its thermal limit,
+and its power manager needs a way to slow the core without stopping it. The
+metal revision adds a setting, the dispatch throttle, that limits how often
+the block takes a group from rename. It is release 1.2's layout changed in
+metal only: every cell, fill included, stays where it is, and the new logic
+is made from the spare cells by wires and vias. It is release 1.3, built with
+``make final-compact-eco`` into ``build/compact_eco/`` and signed off with
+``make signoff-compact-eco``. Releases 1.0 and 1.2 and grade 7500 do not have
+the throttle, and their layouts are rebuilt byte for byte.
+
+Function
+~~~~~~~~
+
+Register 6 of the configuration packets holds the throttle value, two bits
+taken from ``payload[5:4]``. It is written like the other settings, in lane
+order, and holds from the cycle after the packet's D1 cycle. Reset sets it to
+0 with the other settings.
+
+A two-bit phase counter is 0 in every cycle that follows a cycle with
+``rst_n`` = 0, and counts up by one, modulo 4, in every other cycle. Like the
+``disp_ready`` flop, it is cleared from the pin and not from the registered
+reset. The phase
+of cycle *t* + 1 is the counter's value in cycle *t*. ``disp_ready`` is 1 in
+cycle *t* + 1 if and only if
+
+* ``rst_n`` was 1 in cycle *t*,
+* every queue had at least three invalid entries at the start of cycle *t*,
+  and
+* the throttle value held in cycle *t* allows the phase of cycle *t* + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Throttle value
+     - Phases allowed
+     - Groups taken in each aligned window of four cycles, at most
+   * - 0
+     - 0, 1, 2, 3
+     - 4
+   * - 1
+     - 0, 1, 2
+     - 3
+   * - 2
+     - 0, 2
+     - 2
+   * - 3
+     - 0
+     - 1
+
+The counter is 0 in the first cycle with ``rst_n`` = 1, so the first cycle
+after a reset in which ``disp_ready`` can be 1, the second with ``rst_n`` = 1,
+has phase 0. Windows are aligned to that cycle. A group that rename offers in
+a cycle with ``disp_ready`` = 0 waits on the link as before, so no op is
+dropped or reordered. With the value 0 the block behaves cycle for cycle as
+release 1.2, and the issue rate and latency of the specification hold. With
+the value 3 and rename offering a group in every cycle, the block takes 250
+groups in 1,000 cycles. A packet that changes the value is itself taken in
+an allowed phase, and the new value governs ``disp_ready`` from the second
+cycle after the packet's D1 cycle. No port is added: the chip's power manager
+writes the setting through rename's configuration packets.
+
+The throttle adds two flops for the value and two for the phase to the
+dispatch unit, and one input to the ``disp_ready`` flop's D logic:
+
+* the register-6 decode of each lane, from the lane's valid, kind and
+  ``payload[3:0]`` flops,
+* the lane-order selection of the two value bits and their hold,
+* the synchronous reset of the value from the registered reset,
+* the phase counter and its clear from the reset pin,
+* the allow function of the value and the phase, ANDed into the present D
+  net of ``disp_ready``.
+
+Why metal only
+~~~~~~~~~~~~~~
+
+The cost-down chip reuses release 1.2's base layers, so the throttle must be
+made from cells that the layout already holds. The spare groups of the
+compact outline hold the kinds that the logic needs, and the two spare
+columns nearest the west edge hold 18 groups beside the dispatch registers
+and ``disp_ready``. The paths are one cycle long, from the lane, throttle and
+phase flops to the throttle, phase and ``disp_ready`` flops, with up to about
+90 um of wire against the 1176 ps clock.
+
+The patch
+~~~~~~~~~
+
+No tool computes the patch. The ECO stage (``flow/throttle_eco.tcl``) takes
+the cones from a synthesis of the patched RTL that may use the spare kinds
+alone and keeps the allow signal as a net of its own. It copies the fan-in
+cones of the four new flops and of the allow net (``scripts/eco_cones.py``),
+with buffers and inverter pairs left out, and ANDs the allow net into the
+present D net of ``disp_ready`` with a NAND2 and an inverter. The rest of
+``disp_ready``'s cone, the room logic, stays as it is. Each gate takes the
+free spare of its kind nearest to the cells that it joins, in order from the
+flops that feed it, and its inputs move from the tie nets to the logic. The
+four spare flops nearest ``disp_ready`` become the new registers and take
+their names, so that the netlist's registers keep the names of the
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Used
+     - Free after the patch
+     - Function
+   * - ``SDFHx1``
+     - 4
+     - 50
+     - throttle and phase flops
+   * - ``NOR2x1``
+     - 26
+     - 82
+     - decode, lane-order selection, phase counter, allow
+   * - ``INVx1``
+     - 26
+     - 82
+     - true values of the lane flops' inverted outputs, the AND
+   * - ``NAND2x1``
+     - 15
+     - 93
+     - decode, phase counter, the AND
+   * - ``AO22x1``
+     - 7
+     - 47
+     - lane-order selection, hold and phase counter
+   * - ``BUFx2``, ``AOI22x1``, ``XOR2x1``
+     - 0
+     - 54 each
+     -
+
+The patch takes 78 spares in all, from 19 groups: 17 in rows 0 to 6 of the west
+region and two in the east strip. Only the nets whose pins change are routed
+again (148 in run 19). The ECO stage prints each used spare with what it does
+and each net routed again, and writes them beside its database
+(``used_spares.tsv``, ``rerouted.txt``).
+
+Scan
+~~~~
+
+The four new flops join one scan chain by metal, so the block keeps full
+scan. They enter the chain link nearest to them: the link's scan input moves
+to the last new flop, and the first new flop takes the net that the link's
+flop had. Their scan enables move from the tie nets to the link's scan-enable
+net. In run 19 the chain runs ``throttle[0]``, ``phase[0]``, ``phase[1]``,
+``throttle[1]`` and then on to the queue flop that the link fed, so that
+chain grows by four flops. Each spare flop has its own leaf buffer on the
+clock tree, and no cell can be added, so hold on the new short paths is
+timed at the fast corner before any spare buffer is taken as delay. In run
+19 the least hold slack on a new path was 16.7 ps (the chain link into
+``throttle[0]``), and the phase counter's feedback had 78 ps, so no buffer
+was needed.
+
+What the revision keeps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision keeps release 1.2's cells, fill, clock tree, ports, pins, pin
+order, outline and abstract. The sign-off holds them frozen against release
+1.2's final layout. The throttle's RTL and bench changes are patches in
+``eco/``, which make applies to copies of ``rtl/`` and ``tb/`` in
+``build/compact_eco/``, so ``rtl/`` and ``tb/`` stay as releases 1.0 to 1.2
+built them. The equivalence check compares the revision's layout with the
+synthesis of the patched RTL, and the RTL check with the patched RTL.
