@@ -599,5 +599,189 @@ ci-$(COMPACT): $(COMPACT_FLOW)/global_place.odb $(MACRO_POWER_VIEWS)
 	signoff run $(COMPACT_CONFIG) -j $(THREADS) --early $(COMPACT_FLOW)/global_place.def \
 	    --out $(BUILD)/signoff/ci-early-$(COMPACT)
 
+# Metal revision of the compact outline: the dispatch throttle made from the
+# spare cells of release 1.2's routed layout. The RTL and bench changes are
+# patches in eco/, applied to copies of rtl/ and tb/ in the level's build
+# folder, so that rtl/ and tb/ stay as the releases before it built them.
+ECO := compact_eco
+ECO_BUILD := $(BUILD)/$(ECO)
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_SETTINGS := flow/settings_$(ECO).tcl
+ECO_SOURCES := $(COMPACT_SOURCES) $(ECO_SETTINGS)
+ECO_CONFIG := signoff/$(TOP)_$(ECO).toml
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL))
+ECO_BENCH := $(patsubst tb/%,$(ECO_BUILD)/tb/%,$(sort $(wildcard tb/*.sv)))
+ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP)_synth.v
+ECO_SPARE_NETLIST := $(ECO_BUILD)/spare_synth/$(TOP)_synth.v
+ECO_SPARE_CELLS := NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R INVx1_ASAP7_75t_R BUFx2_ASAP7_75t_R \
+	AOI22x1_ASAP7_75t_R AO22x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R ICGx1_ASAP7_75t_R \
+	TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R
+
+.PHONY: sources-$(ECO) synth-$(ECO) eco-$(ECO) final-$(ECO) views-$(ECO) views-commit-$(ECO) \
+	layout-checks-$(ECO) signoff-$(ECO) signoff-slack-$(ECO) ci-$(ECO) final-compact-eco views-compact-eco \
+	signoff-compact-eco
+
+# Copy rtl/ and tb/ and apply the patches in name order
+sources-$(ECO): $(ECO_BUILD)/sources.done
+
+$(ECO_BUILD)/sources.sum: $(RTL) $(sort $(wildcard tb/*.sv)) $(ECO_PATCHES) FORCE
+	$(stamp)
+
+$(ECO_BUILD)/sources.done: $(ECO_BUILD)/sources.sum
+	$(if $(ECO_PATCHES),,$(error no patches in eco/))
+	rm -rf $(ECO_BUILD)/rtl $(ECO_BUILD)/tb
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl tb $(ECO_BUILD)/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "sources: applying $$patch"; \
+	    patch -p1 --no-backup-if-mismatch -s -d $(ECO_BUILD) < $$patch || exit 1; \
+	done
+	@touch $@
+
+$(ECO_RTL) $(ECO_BENCH): $(ECO_BUILD)/sources.done
+
+# The level's synthesis netlist, and the same RTL mapped onto the spare
+# cells' kinds alone, from which the ECO stage copies the new cones
+synth-$(ECO): $(ECO_NETLIST) $(ECO_SPARE_NETLIST)
+
+$(ECO_BUILD)/synth/inputs.sum: tools/synth.tcl $(ECO_RTL) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(ECO_NETLIST): RTL := $(ECO_RTL)
+$(ECO_NETLIST): $(ECO_BUILD)/synth/inputs.sum
+	$(run_synthesis)
+
+$(ECO_BUILD)/spare_synth/inputs.sum: tools/synth.tcl $(ECO_RTL) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(ECO_SPARE_NETLIST): RTL := $(ECO_RTL)
+$(ECO_SPARE_NETLIST): export SYNTH_ONLY_CELLS := $(ECO_SPARE_CELLS)
+$(ECO_SPARE_NETLIST): export SYNTH_KEEP_NETS := u_dispatch.allow
+$(ECO_SPARE_NETLIST): export SYNTH_EFFORT := low
+$(ECO_SPARE_NETLIST): $(ECO_BUILD)/spare_synth/inputs.sum
+	$(run_synthesis)
+
+# The cones of the four new registers and of the allow net, mapped onto the
+# spare kinds. Buffers and inverter pairs are left out.
+ECO_CONES := $(ECO_BUILD)/cones.tsv
+ECO_REGISTERS := 'u_dispatch.throttle[[]0]*' 'u_dispatch.throttle[[]1]*' 'u_dispatch.phase[[]0]*' 'u_dispatch.phase[[]1]*'
+ECO_KEPT_NETS := u_dispatch.allow
+
+$(ECO_CONES): scripts/eco_cones.py scripts/checks/verilog_netlist.py $(ECO_SPARE_NETLIST)
+	$(PYTHON) scripts/eco_cones.py --netlist $(ECO_SPARE_NETLIST) --registers $(ECO_REGISTERS) \
+	    --kept $(ECO_KEPT_NETS) --gates $(filter-out DFF% ICG% TIE%,$(ECO_SPARE_CELLS)) --output $@.new
+	@mv -f $@.new $@
+
+# The ECO stage on a copy of release 1.2's routed and filled database, then
+# the final stage, which finds no gap to fill, writes the layout and extracts
+$(ECO_FLOW)/throttle_eco.sum: flow/throttle_eco.tcl $(ECO_SOURCES) flow/corners.tcl $(COMPACT_FLOW)/final.odb \
+	$(ECO_CONES) FORCE
+	$(stamp)
+
+$(ECO_FLOW)/throttle_eco.odb: export ECO_CONES := $(ECO_CONES)
+$(ECO_FLOW)/throttle_eco.odb: $(ECO_FLOW)/throttle_eco.sum
+	$(call run_stage_with,throttle_eco,$(COMPACT_FLOW)/final.odb,$(ECO_FLOW)/logs/throttle_eco.log,$(ECO_SETTINGS))
+
+$(ECO_FLOW)/final.sum: flow/final.tcl $(ECO_SOURCES) flow/corners.tcl $(ECO_FLOW)/throttle_eco.odb FORCE
+	$(stamp)
+
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/final.sum
+	$(call run_stage_with,final,$(ECO_FLOW)/throttle_eco.odb,$(ECO_FLOW)/logs/final.log,$(ECO_SETTINGS))
+
+$(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef: $(ECO_FLOW)/final.odb
+	@test -f $@ || { echo "$@ was not written by the final stage"; exit 1; }
+
+$(ECO_FLOW)/gds.sum: flow/gds.py $(ECO_FLOW)/final.def $(STACK_LEF) FORCE
+	$(stamp)
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/gds.sum
+	$(call run_gds,$(ECO_FLOW)/final.def,$@)
+
+$(ECO_FLOW)/final_picture.sum: flow/picture.tcl flow/common.tcl flow/settings.tcl $(ECO_FLOW)/final.def FORCE
+	$(stamp)
+
+$(ECO_FLOW)/$(TOP)_final.png: $(ECO_FLOW)/final_picture.sum
+	$(call run_picture,$(ECO_FLOW)/final.def,$@)
+
+eco-$(ECO): $(ECO_FLOW)/throttle_eco.odb
+final-$(ECO) final-compact-eco: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds $(ECO_FLOW)/$(TOP)_final.png $(ECO_NETLIST)
+
+$(ECO_FLOW)/throttle_eco/used_spares.tsv: $(ECO_FLOW)/throttle_eco.odb
+	@test -f $@ || { echo "$@ was not written by the ECO stage"; exit 1; }
+
+# Hand-off views of the revision. The abstract must equal release 1.2's,
+# since no pin or obstruction moves; the timing models are its own.
+views-$(ECO) views-compact-eco: $(ECO_VIEWS)/$(TOP).gds $(VIEW_MODES:%=$(ECO_VIEWS)/$(TOP)_%.sdc) \
+	$(VIEW_CORNERS:%=$(ECO_VIEWS)/$(TOP)_%.lib) $(ECO_VIEWS)/$(TOP).lef
+	@cmp -s $(ECO_VIEWS)/$(TOP).lef views/$(COMPACT)/$(TOP).lef \
+	    || { echo "views-$(ECO): FAIL, the abstract of the revision differs from views/$(COMPACT)/$(TOP).lef"; exit 1; }
+	@echo "views-$(ECO): the abstract of the revision equals views/$(COMPACT)/$(TOP).lef"
+
+$(eval $(call view_rules,$(ECO_FLOW),$(ECO_VIEWS),$(ECO_SETTINGS)))
+
+views-commit-$(ECO): views-$(ECO)
+	mkdir -p views/$(ECO)
+	cp $(VIEW_CORNERS:%=$(ECO_VIEWS)/$(TOP)_%.lib) views/$(ECO)/
+
+# Project checks on the revision's layout: the used spares count as logic,
+# and the new flops as members of their chain
+ECO_USED_SPARES := $(ECO_FLOW)/throttle_eco/used_spares.tsv
+ECO_CHECK_FILES := FINAL_GDS=$(ECO_FLOW)/final.gds FINAL_DEF=$(ECO_FLOW)/final.def \
+	FINAL_NETLIST=$(ECO_FLOW)/final.v FINAL_DB=$(ECO_FLOW)/final.odb FINAL_SPEF=$(ECO_FLOW)/final.spef \
+	FLOORPLAN_DEF=$(COMPACT_FLOW)/grid.def UTILIZATION_TARGET_PCT=$(COMPACT_UTILIZATION_PCT) \
+	CLOCK_BUILD=$(ECO_BUILD)/checks/clock SCAN_BUILD=$(ECO_BUILD)/checks/scan SPARE_USED=$(ECO_USED_SPARES) \
+	RTL_FILES="$(ECO_RTL)"
+
+check-floorplan-$(ECO): export CHECK_DB := $(ECO_FLOW)/final.odb
+check-floorplan-$(ECO): export CHECK_NETLIST := $(NETLIST)
+check-floorplan-$(ECO): export FLOW_SETTINGS := $(ECO_SETTINGS)
+check-floorplan-$(ECO): export CHECK_UTILIZATION := 0.$(COMPACT_UTILIZATION_PCT)
+
+.PHONY: check-floorplan-$(ECO) selftest-$(ECO)
+check-floorplan-$(ECO): $(ECO_FLOW)/final.odb $(NETLIST)
+	$(call run_script,scripts/check_floorplan.tcl,$(ECO_FLOW)/logs/check_floorplan.log)
+
+layout-checks-$(ECO): $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/final.spef \
+	$(COMPACT_FLOW)/grid.def $(ECO_USED_SPARES) $(ECO_RTL)
+	$(MAKE) --no-print-directory $(LAYOUT_CHECKS) check-spare-cells $(ECO_CHECK_FILES)
+	$(MAKE) --no-print-directory check-floorplan-$(ECO)
+	$(MAKE) --no-print-directory selftest-$(ECO)
+
+# Make the spare cell check fail on a list that calls a tied spare used, and
+# the chain trace fail on a netlist whose new phase flop takes its scan input
+# from a tie net
+ECO_FREE_SPARE := spare_0_0_nand2_0
+selftest-$(ECO): $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_USED_SPARES)
+	mkdir -p $(ECO_BUILD)/checks/selftest
+	grep -q '^$(ECO_FREE_SPARE)\b' $(ECO_USED_SPARES) && { echo "selftest: $(ECO_FREE_SPARE) is used"; exit 1; } || true
+	{ cat $(ECO_USED_SPARES); printf '$(ECO_FREE_SPARE)\t$(ECO_FREE_SPARE)\tNAND2x1_ASAP7_75t_R\tno logic\n'; } \
+		> $(ECO_BUILD)/checks/selftest/used_tied.tsv
+	$(EXPECT_FAIL) --check spare_cells -- $(CHECKS_MAKE) check-spare-cells SPARE_DEF=$(ECO_FLOW)/final.def \
+		SPARE_USED=$(ECO_BUILD)/checks/selftest/used_tied.tsv
+	sed -e '/u_dispatch\.phase\[1\]\$$_SDFF_PP0_ /,/;/ s/\.SI([^)]*)/.SI(spare_0_0_low_0)/' $(ECO_FLOW)/final.v \
+		> $(ECO_BUILD)/checks/selftest/flop_off_chain.v
+	cmp -s $(ECO_FLOW)/final.v $(ECO_BUILD)/checks/selftest/flop_off_chain.v \
+		&& { echo "selftest: the netlist was not changed"; exit 1; } || true
+	$(EXPECT_FAIL) --check scan_chains -- $(CHECKS_MAKE) check-scan-shift \
+		FINAL_NETLIST=$(ECO_BUILD)/checks/selftest/flop_off_chain.v SCAN_BUILD=$(ECO_BUILD)/checks/selftest/scan
+
+ECO_SIGNOFF_INPUTS := $(ECO_NETLIST) $(COMPACT_FLOW)/final.def $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds \
+	$(MACRO_POWER_VIEWS) $(ECO_RTL) $(ECO_BENCH)
+
+signoff-$(ECO) signoff-compact-eco: layout-checks-$(ECO) $(ECO_SIGNOFF_INPUTS) views-$(ECO)
+	signoff run $(ECO_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full-$(ECO) $(SIGNOFF_FLAGS)
+
+signoff-slack-$(ECO): $(ECO_SIGNOFF_INPUTS)
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/slack-$(ECO)
+
+# Continuous integration of the revision: the patches, its configuration, and
+# the function checks of the patched RTL and bench. Its layout, timing and
+# views are left to make signoff-compact-eco.
+ci-$(ECO): $(ECO_RTL) $(ECO_BENCH)
+	signoff validate $(ECO_CONFIG)
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci-function-$(ECO)
+
 clean-flow:
-	rm -rf $(BUILD)/stack $(BUILD)/synth $(FLOW) $(VIEWS) $(BUILD)/macros $(GRADE_BUILD) $(COMPACT_BUILD)
+	rm -rf $(BUILD)/stack $(BUILD)/synth $(FLOW) $(VIEWS) $(BUILD)/macros $(GRADE_BUILD) $(COMPACT_BUILD) $(ECO_BUILD)

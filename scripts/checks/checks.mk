@@ -76,7 +76,8 @@ MACRO_HALO_X_UM := 1.728
 check-spare-cells:
 	$(OPENROAD_PYTHON) scripts/checks/spare_cells.py --def $(SPARE_DEF) $(LEF_OPTIONS) \
 		--rows $(SPARE_ROWS) --west-columns $(SPARE_WEST_COLUMNS) --east-columns $(SPARE_EAST_COLUMNS) \
-		--max-pitch $(SPARE_MAX_PITCH_UM) --halo $(MACRO_HALO_X_UM) --flops $(SPARE_FLOPS)
+		--max-pitch $(SPARE_MAX_PITCH_UM) --halo $(MACRO_HALO_X_UM) --flops $(SPARE_FLOPS) \
+		$(if $(SPARE_USED),--used $(SPARE_USED))
 
 # Clock insertion delay and port register skew of the final layout, one
 # router session for each corner

@@ -29,7 +29,23 @@ def main(check):
     parser.add_argument("--halo", type=float, required=True, help="macro halo across the column, um")
     parser.add_argument("--tolerance", type=float, default=3.0, help="largest distance of a group from its point, um")
     parser.add_argument("--flops", type=int, default=0, help="spare flops in each group")
+    parser.add_argument("--used", help="spares that a metal-only change has made logic: instance, spare, cell, function")
     arguments = parser.parse_args()
+
+    # Read the spares that carry logic, by their names in the layout
+    used = {}
+    if arguments.used:
+        if not os.path.isfile(arguments.used):
+            check.error(f"list of used spares {arguments.used} not found")
+        with open(arguments.used) as handle:
+            for number, line in enumerate(handle, 1):
+                if not line.strip() or line.startswith("#"):
+                    continue
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 4 or not GROUP.match(fields[1]):
+                    check.error(f"{arguments.used}:{number}: cannot read {line.strip()!r}")
+                used[fields[0]] = {"spare": fields[1], "cell": fields[2], "function": fields[3]}
+        check.say(f"{len(used)} spares listed as used in {arguments.used}")
 
     # Read the layout
     database, block = read_layout(check, arguments.lef, arguments.def_file)
@@ -64,7 +80,9 @@ def main(check):
     spares = []
     for instance in block.getInsts():
         name = instance.getName()
-        if not name.startswith("spare_"):
+        if name in used:
+            name = used[name]["spare"]
+        elif not name.startswith("spare_"):
             continue
         spares.append(instance)
         match = GROUP.match(name)
@@ -119,8 +137,14 @@ def main(check):
     clock_nets = set()
     if clock is not None and clock.getNet() is not None:
         clock_nets.add(clock.getNet().getName())
+    names = {instance.getName() for instance in spares}
+    for name in sorted(set(used) - names):
+        problems.append(f"{name} is listed as used but is no spare of the layout")
     for instance in spares:
         master = instance.getMaster().getName()
+        if instance.getName() in used:
+            problems += used_problems(instance, used[instance.getName()], clock_nets)
+            continue
         for pin in instance.getITerms():
             if pin.getSigType() in ("POWER", "GROUND"):
                 continue
@@ -152,7 +176,40 @@ def main(check):
         check.say(f"problem: {problem}")
     if problems:
         check.failed(f"{len(problems)} problems in the spare cells")
+    if used:
+        check.passed(f"{len(points)} spare groups at their grid points; {len(used)} spares carry logic, "
+                     f"the other {len(spares) - len(used)} have their inputs tied and outputs open")
     check.passed(f"{len(points)} spare groups at their grid points, inputs tied, outputs open, none on a chain")
+
+
+# A used spare: its cell as listed, every input on logic, its output read
+def used_problems(instance, entry, clock_nets):
+    problems = []
+    name = instance.getName()
+    master = instance.getMaster().getName()
+    if master != entry["cell"]:
+        problems.append(f"{name} is a {master}, not the {entry['cell']} that the list gives")
+    for pin in instance.getITerms():
+        if pin.getSigType() in ("POWER", "GROUND"):
+            continue
+        net = pin.getNet()
+        where = f"{name}/{pin.getMTerm().getName()}"
+        if pin.isOutputSignal():
+            if net is None or (len(net.getITerms()) < 2 and not net.getBTerms()):
+                problems.append(f"{where} is used for {entry['function']} but drives nothing")
+        elif pin.getMTerm().getName() == "CLK":
+            if net is None or (net.getName() not in clock_nets and not any(
+                    p.getInst().getMaster().getName().startswith(("BUF", "CKINV", "INV"))
+                    for p in net.getITerms() if p.isOutputSignal())):
+                problems.append(f"{where} is not on the clock tree")
+        elif net is None:
+            problems.append(f"{where} is used for {entry['function']} but its input is open")
+        else:
+            drivers = [p for p in net.getITerms() if p.isOutputSignal()]
+            if any(TIE.match(p.getInst().getMaster().getName()) for p in drivers) or \
+                    (not drivers and not net.getBTerms()):
+                problems.append(f"{where} is used for {entry['function']} but is still on tie net {net.getName()}")
+    return problems
 
 
 if __name__ == "__main__":
