@@ -11,7 +11,8 @@ RESET_DEFINES ?=
 check-scan-shift: $(CELL_MODELS)
 	mkdir -p $(SCAN_BUILD)
 	$(PYTHON) scripts/checks/scan_chains.py --netlist $(FINAL_NETLIST) \
-		--chains-include $(SCAN_BUILD)/scan_chains.svh --instance-include $(SCAN_BUILD)/scan_instance.svh
+		--chains-include $(SCAN_BUILD)/scan_chains.svh --instance-include $(SCAN_BUILD)/scan_instance.svh \
+		$(if $(SPARE_USED),--used $(SPARE_USED))
 	poppy sim $(POPPY_OPTIONS) +incdir+$(SCAN_BUILD) --top scan_shift_tb \
 		$(CELL_MODELS) $(MACRO_MODELS) $(FINAL_NETLIST) tests/scan/scan_shift_tb.sv
 
