@@ -738,6 +738,7 @@ check-floorplan-$(ECO): export CHECK_DB := $(ECO_FLOW)/final.odb
 check-floorplan-$(ECO): export CHECK_NETLIST := $(NETLIST)
 check-floorplan-$(ECO): export FLOW_SETTINGS := $(ECO_SETTINGS)
 check-floorplan-$(ECO): export CHECK_UTILIZATION := 0.$(COMPACT_UTILIZATION_PCT)
+check-floorplan-$(ECO): export CHECK_USED_SPARES := $(ECO_USED_SPARES)
 
 .PHONY: check-floorplan-$(ECO) selftest-$(ECO)
 check-floorplan-$(ECO): $(ECO_FLOW)/final.odb $(NETLIST)
@@ -750,8 +751,8 @@ layout-checks-$(ECO): $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.def $(ECO_FLOW)/fi
 	$(MAKE) --no-print-directory selftest-$(ECO)
 
 # Make the spare cell check fail on a list that calls a tied spare used, and
-# the chain trace fail on a netlist whose new phase flop takes its scan input
-# from a tie net
+# the chain trace fail on a netlist whose spare flop for phase[1] takes its
+# scan input from a tie net
 ECO_FREE_SPARE := spare_0_0_nand2_0
 selftest-$(ECO): $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_USED_SPARES)
 	mkdir -p $(ECO_BUILD)/checks/selftest
@@ -760,11 +761,13 @@ selftest-$(ECO): $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_USED_SPARES)
 		> $(ECO_BUILD)/checks/selftest/used_tied.tsv
 	$(EXPECT_FAIL) --check spare_cells -- $(CHECKS_MAKE) check-spare-cells SPARE_DEF=$(ECO_FLOW)/final.def \
 		SPARE_USED=$(ECO_BUILD)/checks/selftest/used_tied.tsv
-	sed -e '/u_dispatch\.phase\[1\]\$$_SDFF_PP0_ /,/;/ s/\.SI([^)]*)/.SI(spare_0_0_low_0)/' $(ECO_FLOW)/final.v \
+	flop=$$(awk -F '\t' '$$4 ~ /^register u_dispatch.phase.1/ { print $$1 }' $(ECO_USED_SPARES)); \
+	    test -n "$$flop" || { echo "selftest: no spare flop holds the phase"; exit 1; }; \
+	    sed -e "/ $$flop (/,/;/ s/\.SI([^)]*)/.SI(spare_0_0_low_0)/" $(ECO_FLOW)/final.v \
 		> $(ECO_BUILD)/checks/selftest/flop_off_chain.v
 	cmp -s $(ECO_FLOW)/final.v $(ECO_BUILD)/checks/selftest/flop_off_chain.v \
 		&& { echo "selftest: the netlist was not changed"; exit 1; } || true
-	$(EXPECT_FAIL) --check scan_chains -- $(CHECKS_MAKE) check-scan-shift \
+	$(EXPECT_FAIL) --check scan_chains -- $(CHECKS_MAKE) check-scan-shift SPARE_USED=$(ECO_USED_SPARES) \
 		FINAL_NETLIST=$(ECO_BUILD)/checks/selftest/flop_off_chain.v SCAN_BUILD=$(ECO_BUILD)/checks/selftest/scan
 
 ECO_SIGNOFF_INPUTS := $(ECO_NETLIST) $(COMPACT_FLOW)/final.def $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds \

@@ -799,6 +799,137 @@ it drops 9.45% on VDD and 9.65% on VSS from the feed points to its cells
 against 11.05% and 10.28% for release 1.0. The straps are 20 um shorter,
 which outweighs the higher current density.
 
+Metal revision: dispatch throttle
+---------------------------------
+
+Release 1.3 is the compact outline with the dispatch throttle added in metal
+only: release 1.2's cells, fill, clock tree, pins and outline are unchanged,
+and 78 spare cells carry the new logic. Only a chip that builds release 1.2's
+base layers can take it. Its ports, pins, clock, modes, port budgets, reset
+and supply are release 1.2's, and its abstract is release 1.2's byte for
+byte. Its layout, netlist, parasitics and timing models are its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - View
+     - Release 1.2
+     - Release 1.3
+   * - Layout
+     - ``build/compact/views/isq.gds``
+     - ``build/compact_eco/views/isq.gds``
+   * - Abstract
+     - ``views/compact/isq.lef``
+     - ``views/compact/isq.lef``, the same file
+   * - Timing models
+     - ``views/compact/isq_slow.lib``, ``isq_typical.lib``, ``isq_fast.lib``
+     - ``views/compact_eco/isq_slow.lib``, ``isq_typical.lib``, ``isq_fast.lib``
+   * - Netlist
+     - ``build/compact/views/isq.v``
+     - ``build/compact_eco/views/isq.v``, with the used spares as logic
+   * - Parasitics
+     - ``build/compact/views/isq_slow.spef`` and the other corners
+     - ``build/compact_eco/views/isq_slow.spef`` and the other corners
+   * - Constraints
+     - ``build/compact/views/isq_func.sdc``, ``isq_shift.sdc``
+     - ``build/compact_eco/views/isq_func.sdc``, ``isq_shift.sdc``, the same
+       constraints
+
+``make views-compact-eco`` writes the revision's views and fails if its
+abstract differs from ``views/compact/isq.lef``. ``make signoff-compact-eco``
+signs it off.
+
+Setting the throttle
+~~~~~~~~~~~~~~~~~~~~
+
+The chip's power manager sets the throttle through rename, which sends a
+configuration packet for register 6 with the value in ``payload[5:4]``, in a
+group of its own, as for every setting. No port is added. The value holds
+from the cycle after the packet's D1 cycle and governs ``disp_ready`` from
+the cycle after that. Reset returns it to 0, at which the block behaves as
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Groups taken in each four cycles, at most
+     - Dispatch rate
+   * - 0
+     - 4
+     - full
+   * - 1
+     - 3
+     - three quarters
+   * - 2
+     - 2
+     - half
+   * - 3
+     - 1
+     - a quarter
+
+No op is dropped or reordered: a group that rename offers while
+``disp_ready`` is 0 waits on the link. The throttle limits the rate at which
+groups enter the queues, and issue then drains what has entered, so the
+block's power falls with the dispatch rate once the queues have drained.
+Releases 1.0, 1.1 and 1.2 ignore register 6, so rename can send it to every
+release.
+
+Spare cells after the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision uses 78 spares of 19 groups, rows 0 to 6 of the west region and
+two groups of the east strip (``build/compact_eco/flow/throttle_eco/used_spares.tsv``
+lists each with what it does). The four spare flops of groups (4, 2), (4, 3),
+(5, 2) and (5, 3) became the throttle and phase registers and keep their
+spare names, so those groups have no spare flop left. They are in scan chain 4,
+which is now 1,070 flops long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Free in release 1.2
+     - Used by the revision
+     - Free in release 1.3
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 108
+     - 15
+     - 93
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 108
+     - 26
+     - 82
+   * - ``INVx1_ASAP7_75t_R``
+     - 108
+     - 26
+     - 82
+   * - ``BUFx2_ASAP7_75t_R``
+     - 54
+     - 0
+     - 54
+   * - ``AOI22x1_ASAP7_75t_R``
+     - 54
+     - 0
+     - 54
+   * - ``AO22x1_ASAP7_75t_R``
+     - 54
+     - 7
+     - 47
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 54
+     - 0
+     - 54
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 54
+     - 4
+     - 50
+
+The free spares keep their inputs tied and their outputs open. Rows 1, 7 and
+8 and the east strip's first column apart from groups (6, 4) and (7, 4) are
+untouched, so a later fix finds whole groups there.
+
 What was not checked
 --------------------
 

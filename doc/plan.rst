@@ -996,9 +996,10 @@ present D net of ``disp_ready`` with a NAND2 and an inverter. The rest of
 ``disp_ready``'s cone, the room logic, stays as it is. Each gate takes the
 free spare of its kind nearest to the cells that it joins, in order from the
 flops that feed it, and its inputs move from the tie nets to the logic. The
-four spare flops nearest ``disp_ready`` become the new registers and take
-their names, so that the netlist's registers keep the names of the
-synthesis.
+four spare flops nearest ``disp_ready`` become the new registers. They keep
+their spare names (``spare_ROW_COLUMN_flop``), because the equivalence check
+pairs them with the synthesis's registers without a rename, so the frozen
+check needs no exception.
 
 .. list-table::
    :header-rows: 1
@@ -1045,9 +1046,10 @@ The four new flops join one scan chain by metal, so the block keeps full
 scan. They enter the chain link nearest to them: the link's scan input moves
 to the last new flop, and the first new flop takes the net that the link's
 flop had. Their scan enables move from the tie nets to the link's scan-enable
-net. In run 19 the chain runs ``throttle[0]``, ``phase[0]``, ``phase[1]``,
-``throttle[1]`` and then on to the queue flop that the link fed, so that
-chain grows by four flops. Each spare flop has its own leaf buffer on the
+net. In run 19 the chain runs through the flops of ``throttle[0]``,
+``phase[0]``, ``phase[1]`` and ``throttle[1]`` and then on to the queue flop
+that the link fed, so chain 4 grows by four flops. The project's chain checks
+count used spares as members of the chains and leave the free ones out. Each spare flop has its own leaf buffer on the
 clock tree, and no cell can be added, so hold on the new short paths is
 timed at the fast corner before any spare buffer is taken as delay. In run
 19 the least hold slack on a new path was 16.7 ps (the chain link into

@@ -182,23 +182,16 @@ foreach leaf $leaves {
     set patch_nets($name) $net
 }
 
-# Take a spare flop for each new register, nearest to disp_ready, and give it
-# the register's name, so that the netlist's registers keep their names
-set sample [find_instance [lindex [lsearch -inline -index 1 $leaves register] 2]]
-set escaped [expr {[$sample getName] ne [plain_name $sample]}]
+# Take a spare flop for each new register, nearest to disp_ready. It keeps
+# its spare name, since the equivalence check pairs it with the register
+# without one.
 set used {}
 foreach register $registers {
     lassign $register name master d_name
     set flop [take_spare SDFHx1_ASAP7_75t_R $ready_point]
     set spare_name [$flop getName]
-    set new_name $name
-    if {$escaped} {
-        set new_name [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
-    }
-    $flop rename $new_name
-    set instance($name) $flop
     set flop_of($name) $flop
-    lappend used [list $new_name $spare_name SDFHx1_ASAP7_75t_R "register $name"]
+    lappend used [list $spare_name $spare_name SDFHx1_ASAP7_75t_R "register $name"]
     foreach leaf $leaves {
         if {[lindex $leaf 1] eq "new_register" && [lindex $leaf 2] eq $name} {
             move_pin [pin $flop QN] [patch_net [lindex $leaf 0]]

@@ -281,9 +281,20 @@ proc reach {net} {
     }
     list $pins $nets
 }
+# Spares that a metal-only change has made logic count as scan flops
+set used_spares {}
+if {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""} {
+    set channel [open $::env(CHECK_USED_SPARES) r]
+    foreach line [split [read $channel] \n] {
+        if {$line ne "" && [string index $line 0] ne "#"} { lappend used_spares [lindex [split $line \t] 0] }
+    }
+    close $channel
+    puts "check: [llength $used_spares] used spares count as logic"
+}
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match spare_* [$inst getName]] || [$inst getName] in $used_spares} { incr scan_flops }
 }
 set seen 0
 for {set chain 0} {$chain < $target_chains} {incr chain} {

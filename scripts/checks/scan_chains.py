@@ -109,7 +109,16 @@ def main(check):
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--chains-include", required=True, help="SystemVerilog include with the chain table")
     parser.add_argument("--instance-include", required=True, help="SystemVerilog include with the design instance")
+    parser.add_argument("--used", help="spares that a metal-only change has made logic, first column of each line")
     arguments = parser.parse_args()
+
+    # Read the spares that carry logic, which count as members of the chains
+    used = set()
+    if arguments.used:
+        if not os.path.isfile(arguments.used):
+            check.error(f"list of used spares {arguments.used} not found")
+        with open(arguments.used) as handle:
+            used = {line.split("\t")[0] for line in handle if line.strip() and not line.startswith("#")}
 
     # Read the netlist
     if not os.path.isfile(arguments.netlist):
@@ -131,9 +140,15 @@ def main(check):
     outputs = port_bits(check, top, arguments.scan_out)
     if len(inputs) != len(outputs):
         check.error(f"{len(inputs)} scan inputs against {len(outputs)} scan outputs")
-    # Leave spare cells out, which belong to no chain
-    logic = [instance for instance in top.instances if not instance.name.startswith("spare_")]
+    # Leave the free spare cells out, which belong to no chain
+    logic = [instance for instance in top.instances
+             if not instance.name.startswith("spare_") or instance.name.lstrip("\\") in used]
     spares = len(top.instances) - len(logic)
+    if used:
+        found = sum(instance.name.lstrip("\\") in used for instance in logic)
+        if found != len(used):
+            check.error(f"{len(used) - found} of the {len(used)} used spares are not in the netlist")
+        check.say(f"{len(used)} used spares count as logic")
     scan_flops = [instance for instance in logic if SCAN_FLOP.match(instance.cell)]
     plain_flops = [instance for instance in logic if PLAIN_FLOP.match(instance.cell)]
     check.say(f"top module {top.name}: {len(top.instances)} instances, {spares} of them spare cells, "
