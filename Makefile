@@ -706,8 +706,18 @@ $(ECO_FLOW)/final_picture.sum: flow/picture.tcl flow/common.tcl flow/settings.tc
 $(ECO_FLOW)/$(TOP)_final.png: $(ECO_FLOW)/final_picture.sum
 	$(call run_picture,$(ECO_FLOW)/final.def,$@)
 
+# The nets routed again and the used spares over the die. The selection
+# commands need the viewer's window, which runs off screen.
+$(ECO_FLOW)/$(TOP)_patch.png: flow/patch_picture.tcl $(ECO_FLOW)/final.def $(ECO_FLOW)/throttle_eco.odb
+	@PICTURE_DEF=$(ECO_FLOW)/final.def PICTURE_PNG=$@ PICTURE_NETS=$(ECO_FLOW)/throttle_eco/rerouted.txt \
+	    PICTURE_CELLS=$(ECO_FLOW)/throttle_eco/used_spares.tsv FLOW_SETTINGS=$(ECO_SETTINGS) QT_QPA_PLATFORM=offscreen \
+	    $(VIEWER) -gui -threads $(THREADS) -no_splash -exit flow/patch_picture.tcl > $(basename $@).log 2>&1 \
+	    || { tail -20 $(basename $@).log; exit 1; }
+	@grep '^flow:' $(basename $@).log
+
 eco-$(ECO): $(ECO_FLOW)/throttle_eco.odb
-final-$(ECO) final-compact-eco: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds $(ECO_FLOW)/$(TOP)_final.png $(ECO_NETLIST)
+final-$(ECO) final-compact-eco: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds $(ECO_FLOW)/$(TOP)_final.png \
+	$(ECO_FLOW)/$(TOP)_patch.png $(ECO_NETLIST)
 
 $(ECO_FLOW)/throttle_eco/used_spares.tsv: $(ECO_FLOW)/throttle_eco.odb
 	@test -f $@ || { echo "$@ was not written by the ECO stage"; exit 1; }
