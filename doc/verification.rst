@@ -123,6 +123,48 @@ Runs
 
 The ten runs take about 2 s together under Verilator.
 
+Metal revision
+~~~~~~~~~~~~~~
+
+Release 1.3 is verified by a patched copy of the testbench
+(``eco/throttle_bench.patch``), which make applies with the RTL patch to
+copies in ``build/compact_eco/``, and which ``design_compact_eco.json``
+names. The base levels keep the bench in ``tb/`` as it is. On this level the
+reference model follows register 6 in lane order and the phase counter from
+the reset pin, checks ``disp_ready`` exactly in every cycle against the
+reset, room in every queue and an allowed phase, and infers the queue depth
+only in allowed phases. Rename still draws registers 6 to 15 in a tenth of
+its packets, so the ten runs above write register 6 on this level too. Two
+runs are added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Plusargs
+     - Cycles
+     - What the run covers
+   * - ``+test=throttle +seed=6``
+     - 3,598
+     - Values 1, 2, 3 and 0 each held for 200 cycles with a group offered in
+       every cycle, with exactly 3, 2, 1 and 4 groups taken in each aligned
+       window of four cycles; every ordered pair of values changed in
+       mid-traffic, the old value governing two cycles after the packet and
+       the new one from the third, and every other change sent as two packets
+       in one group so that the higher lane wins; each value under random
+       traffic that fills the queues; six resets of two to five cycles in
+       mid-traffic with the throttle at 1, 2 or 3, each followed by a group
+       taken in the first cycle that can take one and eight more at value 0.
+   * - ``+test=throttle_rate``
+     - 2,148
+     - Value 3 with rename offering a group in every cycle and the queues
+       draining. It counts the groups taken over 2,000 cycles after 100
+       cycles of warm-up and prints ``FIGURE throttle_groups_per_kcycle``.
+
+The figure becomes ``bench_throttle_groups_per_kcycle``, which the level's
+limits hold between 240 and 250. The twelve runs take about 3.5 s together
+under Verilator.
+
 FIGURE lines
 ------------
 
@@ -291,3 +333,19 @@ did not finish in 23 minutes and is not kept.
 
 The testbench was not run on the netlists in this round, and the gate-level
 runs of the sign-off command were not repeated.
+
+On the metal revision, the twelve runs passed on the patched RTL with
+coverage of 100% of lines and branches and 29 of 30 mutants and 19 of 20
+control mutants caught (run 19, ``signoff run signoff/isq_compact_eco.toml
+--only lock,design,bench,coverage,mutants``), and the throttle run measured
+250 groups per 1,000 cycles. Before the bench patch, random seeds 1 and 3,
+``config`` and ``reset`` seed 4 failed on the patched RTL with "disp_ready
+fits no queue depth". The two survivors are release 1.0's, in files that the
+patch does not change, and ``make mutant-proofs`` proves them on ``rtl/``;
+the proofs were not run on the patched copies. No mutant of that draw fell
+in the throttle logic, so seven faults were planted by hand in copies of the
+patched RTL (phase never cleared, cleared from the registered reset,
+throttle not reset, value 1 blocking the wrong phase, the new value taking
+effect a cycle early, the value read from the wrong payload bits, the
+throttle removed), and the throttle run failed on each. Those copies are not
+kept.

@@ -205,3 +205,13 @@ the latest run are in signoff.csv.
      - 0 (44 windows)
      - 75,612
      - 10,349
+   * - :doc:`19-throttle-eco`
+     - 54c7402 to ca02bfa
+     - metal revision: ECO stage on release 1.2's final database, 78 spares, 148 nets routed again; own checks, views, and a partial sign-off (structure, equiv, rtl, frozen; bench, coverage, mutants); figures are the final stage's own timing, not sign-off's
+     - +40.4
+     - 0.0
+     - +13.2
+     - 0
+     - not run
+     - 75,612
+     - 10,349

@@ -246,7 +246,7 @@ scratch folder before the first build.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the design, bench, coverage and mutants, synthesis and layout through global placement with the floorplan check, the equivalence check of that netlist, the early sign-off of its constraints and taps, the self-tests of the project's checks, and the early checks of grade 7500 and of the compact outline |
+| `make ci` | The test command: sign-off of the design, bench, coverage and mutants, synthesis and layout through global placement with the floorplan check, the equivalence check of that netlist, the early sign-off of its constraints and taps, the self-tests of the project's checks, the early checks of grade 7500 and of the compact outline, and the lock, design and bench of the metal revision |
 | `make place` | Synthesis, floorplan, scan insertion and placement |
 | `make final gds` | Clock tree, repair, routing, the ECO stage, fill, extraction and the GDS |
 | `make views` | The hand-off views in `build/views`: GDS, LEF abstract, Liberty per corner (each checked against the flat block), netlist, SPEF per corner and SDC per mode; `make views-commit` copies the abstract and the models into `views/` |
@@ -262,6 +262,9 @@ scratch folder before the first build.
 | `make views-compact` | The derivative's views in `build/compact/views`, with its own abstract; `make views-commit-compact` copies the abstract and models into `views/compact` |
 | `make signoff-compact` | The derivative's layout, views, own checks (the spare cell check among them) and whole `signoff run signoff/isq_compact.toml` |
 | `make ir-strap-ends-compact` | The derivative's static IR drop with its M7 straps fed only at their ends |
+| `make final-compact-eco` | Metal revision: the patches of `eco/` applied to copies of `rtl/` and `tb/`, the two syntheses of the patched RTL, the ECO stage on a copy of release 1.2's final database, the final stage, GDS and pictures in `build/compact_eco` |
+| `make views-compact-eco` | The revision's views in `build/compact_eco/views`, its abstract compared with `views/compact/isq.lef`; `make views-commit-compact_eco` copies its models into `views/compact_eco` |
+| `make signoff-compact-eco` | The revision's layout, views, own checks (used and free spares, chains with the new flops, their self-tests, the floorplan check) and whole `signoff run signoff/isq_compact_eco.toml` |
 | `make mutant-proofs` | The proofs that the two surviving mutants change nothing at the ports (outside CI) |
 | `make model` | The Murphi models of the replay and eviction rules (outside CI; needs the Debian package rumur) |
 
