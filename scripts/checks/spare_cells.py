@@ -156,13 +156,10 @@ def main(check):
                 if net is not None and (len(net.getITerms()) > 1 or net.getBTerms()):
                     problems.append(f"{where} drives net {net.getName()}, not left open")
             elif pin.getMTerm().getName() == "CLK":
-                # The clock port's net before the tree is built, a tree buffer's after
                 if net is None:
                     problems.append(f"{where} is open, not on the clock")
-                elif net.getName() not in clock_nets:
-                    drivers = [p.getInst().getMaster().getName() for p in net.getITerms() if p.isOutputSignal()]
-                    if not drivers or not all(name.startswith(("BUF", "CKINV", "INV")) for name in drivers):
-                        problems.append(f"{where} is on net {net.getName()}, not on the clock tree")
+                elif not on_clock_tree(net, clock_nets):
+                    problems.append(f"{where} is on net {net.getName()}, not on the clock tree")
             else:
                 if net is None:
                     problems.append(f"{where} is open, not tied")
@@ -182,6 +179,14 @@ def main(check):
     check.passed(f"{len(points)} spare groups at their grid points, inputs tied, outputs open, none on a chain")
 
 
+# The clock port's net before the tree is built, a tree buffer's after
+def on_clock_tree(net, clock_nets):
+    if net.getName() in clock_nets:
+        return True
+    drivers = [p.getInst().getMaster().getName() for p in net.getITerms() if p.isOutputSignal()]
+    return bool(drivers) and all(name.startswith(("BUF", "CKINV", "INV")) for name in drivers)
+
+
 # A used spare: its cell as listed, every input on logic, its output read
 def used_problems(instance, entry, clock_nets):
     problems = []
@@ -198,9 +203,7 @@ def used_problems(instance, entry, clock_nets):
             if net is None or (len(net.getITerms()) < 2 and not net.getBTerms()):
                 problems.append(f"{where} is used for {entry['function']} but drives nothing")
         elif pin.getMTerm().getName() == "CLK":
-            if net is None or (net.getName() not in clock_nets and not any(
-                    p.getInst().getMaster().getName().startswith(("BUF", "CKINV", "INV"))
-                    for p in net.getITerms() if p.isOutputSignal())):
+            if net is None or not on_clock_tree(net, clock_nets):
                 problems.append(f"{where} is not on the clock tree")
         elif net is None:
             problems.append(f"{where} is used for {entry['function']} but its input is open")
