@@ -41,3 +41,18 @@ isq_compact,setup_slack_ns,0.05841
 isq_compact,synth_cells,57296
 isq_compact,timed_endpoints,37710
 isq_compact,wire_length_um,689276
+isq_compact_eco,bench_issue_latency_cycles,5
+isq_compact_eco,bench_issue_per_kcycle,4000
+isq_compact_eco,bench_throttle_groups_per_kcycle,250
+isq_compact_eco,cell_area_um2,10348.8
+isq_compact_eco,core_area_um2,18440.8
+isq_compact_eco,die_area_um2,19658.5
+isq_compact_eco,excepted_endpoints,0
+isq_compact_eco,exceptions,2
+isq_compact_eco,hold_slack_ns,0.012349
+isq_compact_eco,period_ns,1.176
+isq_compact_eco,power_mw,42.3762
+isq_compact_eco,setup_slack_ns,0.058483
+isq_compact_eco,synth_cells,57511
+isq_compact_eco,timed_endpoints,37726
+isq_compact_eco,wire_length_um,691956
