@@ -369,3 +369,71 @@ rules, and its budgets were worked again.
      - The group holds an AO22 and an XOR2 beside the AOI22.
      - The spare cell check on the final layout (runs 16 and 17), and its self-test
        on two bad copies of the placed layout
+
+Review of the metal revision
+----------------------------
+
+The plan of the metal revision was read against the requirements, the
+dispatch RTL, the bench, the compact outline's spare cell, scan and sign-off
+files, its run records and the sign-off's rules, and the existing bench was
+run on the present RTL. No layout was at hand, so hold at the fast corner on
+the new short paths was left to the ECO stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Rename writes registers 6 to 15 in a tenth of its configuration
+       packets, so on the new level random seeds 1 and 3, ``config`` and
+       ``reset`` seed 4 write a throttle value and then see ``disp_ready`` at
+       0 in most cycles. The reference model reads each 0 as a full queue and
+       stops with "disp_ready fits no queue depth". Four of the ten runs
+       fail, and with them gate simulation, coverage and mutants.
+     - high
+     - On this level the reference model tracks register 6 and the phase,
+       checks ``disp_ready`` exactly, and infers the depth only in allowed
+       phases. The phase is cleared from the reset pin, as ``disp_ready``
+       is, so phase 0 is the first cycle that can take a group. Rename's draw
+       stays as it is.
+     - The level's bench, coverage and mutants on the patched RTL (run 19:
+       all twelve runs pass, the four named ones failed before the bench
+       patch), and its gate simulation in the whole sign-off (run 20)
+   * - E2
+     - A define in the package and a parameter in the dispatch unit would
+       change files that releases 1.0 to 1.2 synthesize, and a changed
+       reference model would fail the lock check on every level.
+     - medium
+     - ``rtl/`` and ``tb/`` stay as they are. The throttle's RTL and bench
+       changes are patches in ``eco/``, applied by make to copies in
+       ``build/compact_eco/`` and named by ``design_compact_eco.json``.
+     - The lock check of every level, and release 1.2's final DEF rebuilt
+       byte for byte from a clean checkout (run 20)
+   * - E3
+     - Copying the whole fan-in cone of ``disp_ready`` would copy its room
+       logic too: four occupancy compares and their AND, about 15 to 20
+       gates more, under new names, and would leave the old room logic
+       driving nothing.
+     - low
+     - The allow signal is a net of its own, which the spare-kind synthesis
+       keeps, and it is ANDed into the present D net of ``disp_ready``.
+       Whole cones are copied only for the four new flops and the allow net.
+     - ``equiv``, ``rtl`` and ``frozen`` (runs 19 and 20), and the ECO
+       stage's list of used spares (run 19: 78 spares, no room logic among
+       them)
+   * - E4
+     - Not checked by the review: hold at the fast corner on the phase
+       counter's feedback and the new chain links, since each spare flop has
+       its own leaf buffer and no cell can be added.
+     - open in the review
+     - The ECO stage times each new path at the fast corner before any spare
+       buffer is taken as delay. The least slack was 16.7 ps, on the chain
+       link into ``throttle[0]``, and 78 ps on the phase feedback, so no
+       buffer was needed.
+     - Run 19 (ECO stage's patch timing); sign-off hold at the fast corner
+       in run 20

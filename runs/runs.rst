@@ -215,3 +215,13 @@ the latest run are in signoff.csv.
      - not run
      - 75,612
      - 10,349
+   * - :doc:`20-throttle-signoff`
+     - ddc8c42
+     - metal revision from a clean checkout: whole sign-off with the record, SIGNOFF PASS, 30 passed; 151 nets routed again, no cell changed; audit about 156 minutes
+     - +58.5
+     - 0.0
+     - +12.3
+     - 0
+     - 0 (44 windows)
+     - 75,612
+     - 10,349

@@ -8,8 +8,9 @@ file (four 64 x 64 macros), and issues up to four ops a cycle with their
 operands and 92-bit payloads (eight 32 x 46 macros) to the ALUs on the east
 edge. Four writeback ports return results from the east. The block, `isq`, is
 one flat level on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz, in
-speed grade 7500 at 937.5 MHz, and in the compact outline, a smaller die with
-spare cells.
+speed grade 7500 at 937.5 MHz, in the compact outline, a smaller die with
+spare cells, and in the compact outline's metal revision, which adds a
+dispatch throttle made from those spare cells.
 
 <img src="runs/isq_final.png" width="300" alt="Routed layout of isq">
 
@@ -151,6 +152,72 @@ design. It leaves the derivative's clock tree, routing, timing, power, IR
 drop, DRC, LVS, views, bench on its netlists and the constraint audit on the
 routed layout to `make signoff-compact`.
 
+## Metal revision: dispatch throttle
+
+The metal revision is the compact outline's routed layout with a dispatch
+throttle for the chip's power manager, made from 78 of its spare cells by
+wires and vias alone. Register 6 of the configuration packets selects which
+phases of a four-cycle window may take a group from rename: all of them at
+value 0, which behaves as release 1.2, down to one at value 3. The RTL and
+bench changes are patches in `eco/`, which make applies to copies in
+`build/compact_eco`, so `rtl/` and `tb/` stay as they are. The ECO stage
+(`flow/throttle_eco.tcl`) copies the cones of the four new flops and of the
+allow signal from a synthesis of the patched RTL onto the nearest free
+spares, ANDs the allow signal into the `disp_ready` flop's D net, and routes
+only the nets that changed. `make signoff-compact-eco` builds and signs it
+off, and `signoff/isq_compact_eco.toml` is its configuration. The
+specification's section "Metal revision: dispatch throttle" gives the
+function cycle by cycle and the patch, and the integration notes give the
+views, how to set the throttle and the spares left free.
+
+<img src="runs/isq_compact_eco_patch.png" width="270" alt="Nets routed again and used spare cells of the metal revision">
+
+The picture shows the nets routed again and the used spares over the die
+(run 19's layout, whose DEF run 20 rebuilt byte for byte). Figures are from
+run 20, the clean checkout of commit ddc8c42 whose `make signoff-compact-eco
+SIGNOFF_FLAGS=--record` built the revision with its views, ran the own checks
+and gave **SIGNOFF PASS** (30 passed), and from run 19 for the patch's own
+paths, on the same layout.
+
+| Target | Limit | Measured | By | Status |
+|---|---|---|---|---|
+| Metal only | no cell added, removed, moved or resized, fill included; ports, pins, pin order, outline, clock tree kept | 0 cells added, removed, moved or resized; every `[frozen]` item unchanged against release 1.2's final DEF; no exception listed | sign-off frozen, run 20 | met |
+| Patch | the cones of the four new flops and the allow net, on spare cells | 78 spares (26 NOR2, 26 INV, 15 NAND2, 7 AO22, 4 SDFH) in 19 groups; 151 nets routed again; 0 router markers | ECO stage, run 19; sign-off frozen and routing, run 20 | met |
+| Equivalence | the layout equals the patched RTL's synthesis | proved, registers paired without a rename; `rtl` proved against the patched RTL | sign-off equiv, rtl, run 20 | met |
+| Throttle rate | 240 to 250 groups per 1000 cycles at value 3 | 250 | bench `throttle_rate`, sign-off goals, run 20 | met |
+| Issue rate, latency at throttle 0 | at least 4000 per 1000 cycles; at most 6 cycles | 4000; 5 | bench workload, run 20 | met |
+| Bench, coverage, mutants | twelve runs pass on the RTL and both netlists; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 100% and 100%; 29 of 30 and 19 of 20 (release 1.0's two survivors) | sign-off bench, gatesim, coverage, mutants, run 20 | met |
+| Clock, mode func | 1176 ps at SS, 5% OCV, 35 ps setup uncertainty | setup slack +58.5 ps (release 1.2: +58.4) | sign-off slack, run 20 | met |
+| Hold | SS and FF, 10 ps uncertainty | +12.3 ps at FF (release 1.2: +12.3); least on a new path 16.7 ps (chain link), phase feedback 78 ps | sign-off slack, run 20; ECO stage, run 19 | met |
+| Scan | full scan; the new flops in a chain | 8,533 of 8,533 scan flops in eight chains, the four new ones in chain 4 (1,070 flops); every chain shifts | own chain, floorplan and scan shift checks, run 20 | met |
+| Spare cells | used spares are logic, the rest tied and open | 78 used with every input on logic and every output read; 624 tied and open | own spare cell check, run 20 | met |
+| Static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.36% at 42.38 mW (release 1.2: 42.35 mW; macro powers are estimates) | sign-off ir and power, run 20 | met |
+| Grid track share, SLVT share, layers | at most 30%; at most 25%; nothing above M7 | 10.42% and 16.27%; 7.29%; no shape above M7 | own checks, run 20 | met |
+| Four-state reset | no control output unknown | none, patched RTL and netlist | own reset check, run 20 | met |
+| DRC, LVS, routing | as release 1.2 | none in 44 of 216 windows; clean | sign-off drc, lvs, routing, run 20 | met |
+| Hand-off views | the abstract equals release 1.2's; rebuilt models equal the committed ones | abstract equal to `views/compact/isq.lef`; three models equal and each within 1 ps of the flat layout | sign-off rebuilt, own model check, run 20 | met |
+| Wire length | | 691,956 um (release 1.2: 689,276 um) | sign-off, run 20 | measured |
+| Constraint audit, clock tree | sign-off clocks, sdc, constrained, exceptions | all pass; the audit took about 156 minutes a mode | sign-off, run 20 | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed; antenna, levels, faults and record not applicable; figures recorded | `make signoff-compact-eco SIGNOFF_FLAGS=--record`, run 20 | met |
+
+CI applies the patches, validates the revision's configuration and runs its
+lock, design and bench checks (the twelve runs on the patched RTL). It leaves
+the revision's coverage and mutants, the two syntheses, the ECO stage,
+routing, timing, power, IR drop, DRC, LVS, equivalence, the frozen check,
+the views and the project's layout checks to `make signoff-compact-eco`.
+
+## Release 1.3
+
+Release 1.3 adds the metal revision to releases 1.0 to 1.2, which stay as
+they are: `rtl/` and `tb/` are unchanged, run 20's clean checkout rebuilt
+release 1.2's final DEF byte for byte (5208abeb...), and `make final
+final-7500` in a clean checkout of commit 481ba46 rebuilt release 1.0's
+(8c5021c8...) and the grade's (32669dd1...) byte for byte beside it. A `make signoff-compact-eco SIGNOFF_FLAGS=--record` from a clean
+checkout of commit ddc8c42 gave SIGNOFF PASS, 30 checks passed, with the
+figures of the table above (run 20). The release bars, `signoff run
+signoff/isq_compact_eco.toml --release` on that build, are run 21, which had
+not finished when this was written, so **release 1.3 is not yet declared**.
+
 ## Release 1.2
 
 Release 1.2's design, flow and sign-off files are those of commit 634b45a. It
@@ -213,11 +280,19 @@ between routing and the final stage.
 
 ## Open items and known limits
 
-Nothing stands in `signoff/pending`, and every level passes its release bars.
-These limits remain:
+Nothing stands in `signoff/pending`. Releases 1.0, 1.1 and 1.2 pass their
+release bars, and the metal revision's release bars (run 21) are still to
+give their verdict. These limits remain:
 
 * Grade 7500's constraint audit takes about four hours a mode (run 14); its
-  patience is now 24. The compact outline's takes about two (runs 17, 18).
+  patience is now 24. The compact outline's takes about two (runs 17, 18),
+  and the metal revision's about 2.6 with other runs beside it (run 20).
+* The metal revision's patch is 78 spares, against the plan's estimate of
+  about 50: the lane flops have only an inverted output, and a mapping onto
+  NAND2, NOR2 and inverters needs the true value of most of them. The ECO
+  stage's repeat of the router's retry on pins without an access point is
+  the same as that of `flow/eco.tcl`, which belongs to the released flow and
+  was not changed.
 * DRC is judged on sign-off's sample of windows (three draws of 52 of 260
   were clean, and three of 44 of 216 on the compact outline in run 17). The
   flow's deck on the whole die did not finish: it was stopped after 88
