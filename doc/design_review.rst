@@ -430,7 +430,7 @@ the new short paths was left to the ECO stage.
      - Not checked by the review: hold at the fast corner on the phase
        counter's feedback and the new chain links, since each spare flop has
        its own leaf buffer and no cell can be added.
-     - open in the review
+     - not rated
      - The ECO stage times each new path at the fast corner before any spare
        buffer is taken as delay. The least slack was 16.7 ps, on the chain
        link into ``throttle[0]``, and 78 ps on the phase feedback, so no

@@ -938,8 +938,9 @@ commit 20882d6 gave SIGNOFF PASS, and the project's own checks passed. The
 release sign-off on the same build also passed (run 10), and that commit is
 release 1.0. The compact outline signed off in the same way from a clean
 checkout of commit 634b45a (run 17) and passed its release bars on that build
-(run 18), which makes release 1.2. What the sign-off leaves out is listed
-here.
+(run 18), which makes release 1.2. The metal revision signed off from a
+clean checkout of commit ddc8c42 (run 20), and its release bars are run 21.
+What the sign-off leaves out is listed here.
 
 These were never checked:
 
@@ -955,13 +956,17 @@ These were never checked:
   started on the whole die and stopped after 88 minutes at 20 GB of memory,
   before it reached the metal and via rules, so no whole-die DRC was run.
   On the compact outline the sign-off read 44 of 216 windows, and two more
-  draws of 44 (seeds 2 and 3, run 17) found no other marker.
+  draws of 44 (seeds 2 and 3, run 17) found no other marker. On the metal
+  revision only the sign-off's own draw of 44 windows was read (run 20).
 * Antennas, because the kit has no antenna rules, and electromigration,
   because the technology LEF has no current limits.
 * Separate parasitics for the slow and fast corners, since the kit has one set
   of RC rules.
 * Glitch power, since the activity comes from a simulation without cell
   delays.
+* The throttle's hold at the fast corner inside the chip. The block's own
+  hold on every new path was timed (least 16.7 ps, run 19), and its models
+  were compared with the flat layout like the others.
 * Scan beyond shifting. Equivalence was proved with ``scan_en`` at 0 and the
   scan outputs left out, the shift simulation was run on all eight chains,
   and no test patterns were generated.
