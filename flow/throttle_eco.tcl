@@ -321,8 +321,7 @@ foreach flop $order {
 move_pin [pin $link SI] $chain_net
 log "chain: [join [lmap flop $order {plain_name $flop}] { -> }] -> [plain_name $link], scan enable [$scan_enable getName]"
 
-# Route the nets whose pins changed, with every cell where it stood. Pins
-# are compared by instance, so that a renamed flop's clock net stays as it is.
+# Route the nets whose pins changed, with every cell where it stood
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
