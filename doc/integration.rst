@@ -957,7 +957,8 @@ These were never checked:
   before it reached the metal and via rules, so no whole-die DRC was run.
   On the compact outline the sign-off read 44 of 216 windows, and two more
   draws of 44 (seeds 2 and 3, run 17) found no other marker. On the metal
-  revision only the sign-off's own draw of 44 windows was read (run 20).
+  revision the sign-off's draw of 44 windows (run 20) and two more draws of
+  44 (seeds 2 and 3, on run 20's layout) found no marker either.
 * Antennas, because the kit has no antenna rules, and electromigration,
   because the technology LEF has no current limits.
 * Separate parasitics for the slow and fast corners, since the kit has one set

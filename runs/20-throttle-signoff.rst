@@ -95,5 +95,8 @@ floorplan check, their two self-tests, and the three timing models within
 
 Not run or not judged: antenna (the kit has no antenna rules), levels and
 faults (none listed), and the record (written here, compared in run 21). DRC
-read 44 of the 216 windows, as for release 1.2, and no other draw was run on
-this layout.
+read 44 of the 216 windows, as for release 1.2. Two more draws of 44 windows
+on the same layout (``signoff run ... --only drc --seed 2`` and ``--seed 3``,
+in a build whose final DEF is byte for byte this run's) passed too, with
+24,976 markers in 14 rules that stock blocks also break. How many of the 216
+windows the three draws cover together was not worked out.

@@ -194,7 +194,7 @@ paths, on the same layout.
 | Static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.36% at 42.38 mW (release 1.2: 42.35 mW; macro powers are estimates) | sign-off ir and power, run 20 | met |
 | Grid track share, SLVT share, layers | at most 30%; at most 25%; nothing above M7 | 10.42% and 16.27%; 7.29%; no shape above M7 | own checks, run 20 | met |
 | Four-state reset | no control output unknown | none, patched RTL and netlist | own reset check, run 20 | met |
-| DRC, LVS, routing | as release 1.2 | none in 44 of 216 windows; clean | sign-off drc, lvs, routing, run 20 | met |
+| DRC, LVS, routing | as release 1.2 | none in 44 of 216 windows, nor in two more draws of 44; clean | sign-off drc, lvs, routing, run 20 | met |
 | Hand-off views | the abstract equals release 1.2's; rebuilt models equal the committed ones | abstract equal to `views/compact/isq.lef`; three models equal and each within 1 ps of the flat layout | sign-off rebuilt, own model check, run 20 | met |
 | Wire length | | 691,956 um (release 1.2: 689,276 um) | sign-off, run 20 | measured |
 | Constraint audit, clock tree | sign-off clocks, sdc, constrained, exceptions | all pass; the audit took about 156 minutes a mode | sign-off, run 20 | met |
