@@ -939,7 +939,8 @@ release sign-off on the same build also passed (run 10), and that commit is
 release 1.0. The compact outline signed off in the same way from a clean
 checkout of commit 634b45a (run 17) and passed its release bars on that build
 (run 18), which makes release 1.2. The metal revision signed off from a
-clean checkout of commit ddc8c42 (run 20), and its release bars are run 21.
+clean checkout of commit ddc8c42 (run 20) and passed its release bars on that
+build (run 21), which makes release 1.3.
 What the sign-off leaves out is listed here.
 
 These were never checked:

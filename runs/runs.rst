@@ -225,3 +225,13 @@ the latest run are in signoff.csv.
      - 0 (44 windows)
      - 75,612
      - 10,349
+   * - :doc:`21-throttle-release`
+     - da18679
+     - metal revision's release bars on run 20's build: SIGNOFF PASS, 31 passed, figures equal to run 20's
+     - +58.5
+     - 0.0
+     - +12.3
+     - 0
+     - 0 (44 windows)
+     - 75,612
+     - 10,349

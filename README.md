@@ -199,6 +199,7 @@ paths, on the same layout.
 | Wire length | | 691,956 um (release 1.2: 689,276 um) | sign-off, run 20 | measured |
 | Constraint audit, clock tree | sign-off clocks, sdc, constrained, exceptions | all pass; the audit took about 156 minutes a mode | sign-off, run 20 | met |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed; antenna, levels, faults and record not applicable; figures recorded | `make signoff-compact-eco SIGNOFF_FLAGS=--record`, run 20 | met |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS, 31 passed, figures equal to the record | `signoff run signoff/isq_compact_eco.toml --release` on run 20's build, run 21 | met |
 
 CI applies the patches, validates the revision's configuration and runs its
 lock, design and bench checks (the twelve runs on the patched RTL). It leaves
@@ -214,9 +215,13 @@ release 1.2's final DEF byte for byte (5208abeb...), and `make final
 final-7500` in a clean checkout of commit 481ba46 rebuilt release 1.0's
 (8c5021c8...) and the grade's (32669dd1...) byte for byte beside it. A `make signoff-compact-eco SIGNOFF_FLAGS=--record` from a clean
 checkout of commit ddc8c42 gave SIGNOFF PASS, 30 checks passed, with the
-figures of the table above (run 20). The release bars, `signoff run
-signoff/isq_compact_eco.toml --release` on that build, are run 21, which had
-not finished when this was written, so **release 1.3 is not yet declared**.
+figures of the table above (run 20), and `signoff run
+signoff/isq_compact_eco.toml --release` on that build gave SIGNOFF PASS, 31
+checks passed, with the same figures (run 21). **Release 1.3 is released.**
+Later commits change documents, records, a comment of the ECO stage, the
+patch picture's make rule and the spare cell check's code (same verdicts on
+both compact layouts), not the revision's patches, stage scripts,
+constraints or sign-off configuration.
 
 ## Release 1.2
 
@@ -280,13 +285,12 @@ between routing and the final stage.
 
 ## Open items and known limits
 
-Nothing stands in `signoff/pending`. Releases 1.0, 1.1 and 1.2 pass their
-release bars, and the metal revision's release bars (run 21) are still to
-give their verdict. These limits remain:
+Nothing stands in `signoff/pending`, and every level passes its release bars.
+These limits remain:
 
 * Grade 7500's constraint audit takes about four hours a mode (run 14); its
   patience is now 24. The compact outline's takes about two (runs 17, 18),
-  and the metal revision's about 2.6 with other runs beside it (run 20).
+  and the metal revision's about 2.5 with other runs beside it (runs 20, 21).
 * The metal revision's patch is 78 spares, against the plan's estimate of
   about 50: the lane flops have only an inverted output, and a mapping onto
   NAND2, NOR2 and inverters needs the true value of most of them. The ECO
