@@ -731,7 +731,7 @@ Budgets
      - the same
      - the same core clock and tester
    * - Port budgets
-     - dispatch 530 ps, writeback 640 ps, issue 470 ps outside, in each mode
+     - ``disp_`` 530 ps, ``wb_`` 640 ps, ``iss_`` 470 ps outside, in each mode
      - the same
      - the neighbours' logic and wires do not change
    * - Macro power, IR drop, grid track share, SLVT share, layers

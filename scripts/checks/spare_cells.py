@@ -174,8 +174,10 @@ def main(check):
     if problems:
         check.failed(f"{len(problems)} problems in the spare cells")
     if used:
+        ties = sum(bool(TIE.match(instance.getMaster().getName())) for instance in spares)
         check.passed(f"{len(points)} spare groups at their grid points; {len(used)} spares carry logic, "
-                     f"the other {len(spares) - len(used)} have their inputs tied and outputs open")
+                     f"the other {len(spares) - len(used) - ties} have their inputs on the {ties} tie cells "
+                     f"and their outputs open")
     check.passed(f"{len(points)} spare groups at their grid points, inputs tied, outputs open, none on a chain")
 
 

@@ -190,7 +190,7 @@ paths, on the same layout.
 | Clock, mode func | 1176 ps at SS, 5% OCV, 35 ps setup uncertainty | setup slack +58.5 ps (release 1.2: +58.4) | sign-off slack, run 20 | met |
 | Hold | SS and FF, 10 ps uncertainty | +12.3 ps at FF (release 1.2: +12.3); least on a new path 16.7 ps (chain link), phase feedback 78 ps | sign-off slack, run 20; ECO stage, run 19 | met |
 | Scan | full scan; the new flops in a chain | 8,533 of 8,533 scan flops in eight chains, the four new ones in chain 4 (1,070 flops); every chain shifts | own chain, floorplan and scan shift checks, run 20 | met |
-| Spare cells | used spares are logic, the rest tied and open | 78 used with every input on logic and every output read; 624 tied and open | own spare cell check, run 20 | met |
+| Spare cells | used spares are logic, the rest tied and open | 78 used with every input on logic and every output read; the other 516 gates and flops on the 108 tie cells, outputs open | own spare cell check, run 20 | met |
 | Static IR drop | at most 3% per rail | VDD 1.71%, VSS 1.36% at 42.38 mW (release 1.2: 42.35 mW; macro powers are estimates) | sign-off ir and power, run 20 | met |
 | Grid track share, SLVT share, layers | at most 30%; at most 25%; nothing above M7 | 10.42% and 16.27%; 7.29%; no shape above M7 | own checks, run 20 | met |
 | Four-state reset | no control output unknown | none, patched RTL and netlist | own reset check, run 20 | met |
