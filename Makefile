@@ -611,7 +611,7 @@ ECO_VIEWS := $(ECO_BUILD)/views
 ECO_SETTINGS := flow/settings_$(ECO).tcl
 ECO_SOURCES := $(COMPACT_SOURCES) $(ECO_SETTINGS)
 ECO_CONFIG := signoff/$(TOP)_$(ECO).toml
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/throttle_bench.patch eco/throttle_rtl.patch
 ECO_RTL := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL))
 ECO_BENCH := $(patsubst tb/%,$(ECO_BUILD)/tb/%,$(sort $(wildcard tb/*.sv)))
 ECO_NETLIST := $(ECO_BUILD)/synth/$(TOP)_synth.v
@@ -797,5 +797,157 @@ ci-$(ECO): $(ECO_RTL) $(ECO_BENCH)
 	signoff validate $(ECO_CONFIG)
 	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci-function-$(ECO)
 
+# Power recovery of the compact outline: release 1.3's function laid out anew
+# on the compact floorplan from a synthesis of the throttle's RTL with the
+# power patch on top. rtl/, tb/ and the revision's patches stay as release 1.3
+# built them.
+LP := compact_lp
+LP_BUILD := $(BUILD)/$(LP)
+LP_FLOW := $(LP_BUILD)/flow
+LP_VIEWS := $(LP_BUILD)/views
+LP_SETTINGS := flow/settings_$(LP).tcl
+LP_SOURCES = $(COMPACT_SOURCES) $(LP_SETTINGS) $(LP_POWER_HOOK) $(LP_POWER_VCD)
+LP_CONFIG := signoff/$(TOP)_$(LP).toml
+LP_PATCHES := $(ECO_PATCHES) eco/power_rtl.patch
+LP_RTL := $(patsubst rtl/%,$(LP_BUILD)/rtl/%,$(RTL))
+LP_BENCH := $(patsubst tb/%,$(LP_BUILD)/tb/%,$(sort $(wildcard tb/*.sv)))
+LP_NETLIST := $(LP_BUILD)/synth/$(TOP)_synth.v
+
+include tools/power.mk
+
+.PHONY: sources-$(LP) synth-$(LP) place-$(LP) cts-$(LP) final-$(LP) views-$(LP) views-commit-$(LP) \
+	layout-checks-$(LP) signoff-$(LP) signoff-slack-$(LP) ci-$(LP) final-compact-lp views-compact-lp \
+	signoff-compact-lp
+
+# Copy rtl/ and tb/ and apply the throttle's patches, then the power patch
+sources-$(LP): $(LP_BUILD)/sources.done
+
+$(LP_BUILD)/sources.sum: $(RTL) $(sort $(wildcard tb/*.sv)) $(LP_PATCHES) FORCE
+	$(stamp)
+
+$(LP_BUILD)/sources.done: $(LP_BUILD)/sources.sum
+	rm -rf $(LP_BUILD)/rtl $(LP_BUILD)/tb
+	mkdir -p $(LP_BUILD)
+	cp -r rtl tb $(LP_BUILD)/
+	@for patch in $(LP_PATCHES); do \
+	    echo "sources: applying $$patch"; \
+	    patch -p1 --no-backup-if-mismatch -s -d $(LP_BUILD) < $$patch || exit 1; \
+	done
+	@touch $@
+
+$(LP_RTL) $(LP_BENCH): $(LP_BUILD)/sources.done
+
+# The level's synthesis netlist
+synth-$(LP): $(LP_NETLIST)
+
+$(LP_BUILD)/synth/inputs.sum: tools/synth.tcl $(LP_RTL) $(SDC_FILES) FORCE
+	$(stamp)
+
+$(LP_NETLIST): RTL := $(LP_RTL)
+$(LP_NETLIST): $(LP_BUILD)/synth/inputs.sum
+	$(run_synthesis)
+
+# One stage of the level: $(1) stage, $(2) inputs, the database first
+define lp_stage
+$(LP_FLOW)/$(1).sum: flow/$(1).tcl $(LP_SOURCES) $(2) FORCE
+	$$(stamp)
+
+$(LP_FLOW)/$(1).odb: $(LP_FLOW)/$(1).sum
+	$$(call run_stage_with,$(1),$(firstword $(2)),$(LP_FLOW)/logs/$(1).log,$(LP_SETTINGS))
+endef
+
+$(eval $(call lp_stage,floorplan,$(LP_NETLIST) $(STACK_LEF)))
+$(eval $(call lp_stage,macros,$(LP_FLOW)/floorplan.odb))
+$(eval $(call lp_stage,pins,$(LP_FLOW)/macros.odb))
+$(eval $(call lp_stage,taps,$(LP_FLOW)/pins.odb))
+$(eval $(call lp_stage,spares,$(LP_FLOW)/taps.odb))
+$(eval $(call lp_stage,grid,$(LP_FLOW)/spares.odb))
+$(eval $(call lp_stage,scan_swap,$(LP_FLOW)/grid.odb))
+$(eval $(call lp_stage,first_place,$(LP_FLOW)/scan_swap.odb))
+$(eval $(call lp_stage,scan_stitch,$(LP_FLOW)/first_place.odb))
+$(eval $(call lp_stage,global_place,$(LP_FLOW)/scan_stitch.odb))
+$(eval $(call lp_stage,place,$(LP_FLOW)/global_place.odb))
+$(eval $(call lp_stage,cts,$(LP_FLOW)/place.odb))
+$(eval $(call lp_stage,repair,$(LP_FLOW)/cts.odb flow/corners.tcl))
+$(eval $(call lp_stage,global_route,$(LP_FLOW)/repair.odb flow/corners.tcl))
+$(eval $(call lp_stage,route,$(LP_FLOW)/global_route.odb flow/corners.tcl))
+$(eval $(call lp_stage,eco,$(LP_FLOW)/route.odb flow/corners.tcl))
+$(eval $(call lp_stage,final,$(LP_FLOW)/eco.odb flow/corners.tcl))
+
+place-$(LP): $(LP_FLOW)/place.odb
+cts-$(LP): $(LP_FLOW)/cts.odb
+final-$(LP) final-compact-lp: $(LP_FLOW)/final.odb $(LP_FLOW)/final.gds $(LP_FLOW)/$(TOP)_final.png
+
+$(LP_FLOW)/grid.def: $(LP_FLOW)/grid.odb
+	@test -f $@ || { echo "$@ was not written by the grid stage"; exit 1; }
+
+$(LP_FLOW)/global_place.def: $(LP_FLOW)/global_place.odb
+	@test -f $@ || { echo "$@ was not written by the global placement stage"; exit 1; }
+
+$(LP_FLOW)/final.def $(LP_FLOW)/final.v $(LP_FLOW)/final.spef: $(LP_FLOW)/final.odb
+	@test -f $@ || { echo "$@ was not written by the final stage"; exit 1; }
+
+$(LP_FLOW)/gds.sum: flow/gds.py $(LP_FLOW)/final.def $(STACK_LEF) FORCE
+	$(stamp)
+
+$(LP_FLOW)/final.gds: $(LP_FLOW)/gds.sum
+	$(call run_gds,$(LP_FLOW)/final.def,$@)
+
+$(LP_FLOW)/final_picture.sum: flow/picture.tcl flow/common.tcl flow/settings.tcl $(LP_FLOW)/final.def FORCE
+	$(stamp)
+
+$(LP_FLOW)/$(TOP)_final.png: $(LP_FLOW)/final_picture.sum
+	$(call run_picture,$(LP_FLOW)/final.def,$@)
+
+# Hand-off views of the level. The abstract must equal release 1.2's, since
+# the floorplan, pins and grid are the compact outline's.
+views-$(LP) views-compact-lp: $(LP_VIEWS)/$(TOP).gds $(VIEW_MODES:%=$(LP_VIEWS)/$(TOP)_%.sdc) \
+	$(VIEW_CORNERS:%=$(LP_VIEWS)/$(TOP)_%.lib) $(LP_VIEWS)/$(TOP).lef
+	@cmp -s $(LP_VIEWS)/$(TOP).lef views/$(COMPACT)/$(TOP).lef \
+	    || { echo "views-$(LP): FAIL, the abstract of the level differs from views/$(COMPACT)/$(TOP).lef"; exit 1; }
+	@echo "views-$(LP): the abstract of the level equals views/$(COMPACT)/$(TOP).lef"
+
+$(eval $(call view_rules,$(LP_FLOW),$(LP_VIEWS),$(LP_SETTINGS)))
+
+views-commit-$(LP): views-$(LP)
+	mkdir -p views/$(LP)
+	cp $(VIEW_CORNERS:%=$(LP_VIEWS)/$(TOP)_%.lib) views/$(LP)/
+
+# Project checks on the level's layout, spare cells included and all free
+LP_CHECK_FILES := FINAL_GDS=$(LP_FLOW)/final.gds FINAL_DEF=$(LP_FLOW)/final.def \
+	FINAL_NETLIST=$(LP_FLOW)/final.v FINAL_DB=$(LP_FLOW)/final.odb FINAL_SPEF=$(LP_FLOW)/final.spef \
+	FLOORPLAN_DEF=$(LP_FLOW)/grid.def UTILIZATION_TARGET_PCT=$(COMPACT_UTILIZATION_PCT) \
+	CLOCK_BUILD=$(LP_BUILD)/checks/clock SCAN_BUILD=$(LP_BUILD)/checks/scan RTL_FILES="$(LP_RTL)"
+
+check-floorplan-$(LP): export CHECK_DB := $(LP_FLOW)/global_place.odb
+check-floorplan-$(LP): export CHECK_NETLIST := $(LP_NETLIST)
+check-floorplan-$(LP): export FLOW_SETTINGS := $(LP_SETTINGS)
+check-floorplan-$(LP): export CHECK_UTILIZATION := 0.$(COMPACT_UTILIZATION_PCT)
+
+.PHONY: check-floorplan-$(LP)
+check-floorplan-$(LP): $(LP_FLOW)/global_place.odb $(LP_NETLIST)
+	$(call run_script,scripts/check_floorplan.tcl,$(LP_FLOW)/logs/check_floorplan.log)
+
+layout-checks-$(LP): $(LP_FLOW)/final.gds $(LP_FLOW)/final.def $(LP_FLOW)/final.v $(LP_FLOW)/final.spef \
+	$(LP_FLOW)/grid.def $(LP_RTL)
+	$(MAKE) --no-print-directory $(LAYOUT_CHECKS) check-spare-cells $(LP_CHECK_FILES)
+	$(MAKE) --no-print-directory check-floorplan-$(LP)
+
+LP_SIGNOFF_INPUTS := $(LP_NETLIST) $(ECO_FLOW)/final.def $(LP_FLOW)/final.def $(LP_FLOW)/final.gds \
+	$(MACRO_POWER_VIEWS) $(LP_RTL) $(LP_BENCH)
+
+signoff-$(LP) signoff-compact-lp: layout-checks-$(LP) $(LP_SIGNOFF_INPUTS) views-$(LP)
+	signoff run $(LP_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full-$(LP) $(SIGNOFF_FLAGS)
+
+signoff-slack-$(LP): $(LP_SIGNOFF_INPUTS)
+	signoff run $(LP_CONFIG) -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/slack-$(LP)
+
+# Continuous integration of the level: the patches, its configuration, and
+# the function checks of the patched RTL and bench. Its layout, timing,
+# power and views are left to make signoff-compact-lp.
+ci-$(LP): $(LP_RTL) $(LP_BENCH)
+	signoff validate $(LP_CONFIG)
+	signoff run $(LP_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci-function-$(LP)
+
 clean-flow:
-	rm -rf $(BUILD)/stack $(BUILD)/synth $(FLOW) $(VIEWS) $(BUILD)/macros $(GRADE_BUILD) $(COMPACT_BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD)/stack $(BUILD)/synth $(FLOW) $(VIEWS) $(BUILD)/macros $(GRADE_BUILD) $(COMPACT_BUILD) $(ECO_BUILD) $(LP_BUILD)

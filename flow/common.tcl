@@ -68,6 +68,14 @@ proc read_constraints {file} {
     }
 }
 
+# Source the level's hook, if it names one, once the design is read
+proc run_hook {} {
+    if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
+        log "hook $::env(FLOW_HOOK)"
+        uplevel #0 [list source $::env(FLOW_HOOK)]
+    }
+}
+
 proc open_stage {} {
     set input $::env(FLOW_INPUT)
     log "stage $::env(FLOW_STAGE) from $input"
@@ -85,6 +93,7 @@ proc open_stage {} {
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_layers -signal $::signal_layers -clock $::clock_layers
     }
+    run_hook
 }
 
 proc save_stage {} {

@@ -31,6 +31,7 @@ proc open_corner_stage {corners} {
     set_wire_values
     set_dont_use $::dont_use_cells
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    run_hook
 }
 
 # Log the worst and total slack of each corner, setup and hold

@@ -25,9 +25,15 @@ log "took [expr {2 * [dict size $macro_clocks]}] clock pins of [dict size $macro
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+# Take the slew that the tree aims at from a level's settings, if it gives one
+set slew_options {}
+if {[info exists ::clock_max_slew]} {
+    set slew_options [list -max_slew $::clock_max_slew]
+}
+
 # Build the tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_sink_slew $clock_max_sink_slew -max_skew $clock_max_skew
+    -max_sink_slew $clock_max_sink_slew -max_skew $clock_max_skew {*}$slew_options
 
 # Trace a clock net up to the clock port or to a clock gate
 proc clock_source {net} {

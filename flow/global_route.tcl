@@ -16,6 +16,9 @@ report_corners "first global route"
 global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $repair_max_utilization
+if {[info exists ::recover_power_percent]} {
+    repair_timing -recover_power $::recover_power_percent -setup_margin $repair_setup_margin
+}
 repair_timing -hold -hold_margin $repair_hold_margin -max_utilization $repair_max_utilization
 detailed_placement
 check_placement -verbose

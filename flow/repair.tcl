@@ -12,6 +12,13 @@ report_corners "after the tree"
 # corners together
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $repair_max_utilization
+
+# Give setup slack beyond the margin back as smaller cells, where a level's
+# settings ask for it
+if {[info exists ::recover_power_percent]} {
+    repair_timing -recover_power $::recover_power_percent -setup_margin $repair_setup_margin
+    report_corners "after power recovery"
+}
 repair_timing -hold -hold_margin $repair_hold_margin -max_utilization $repair_max_utilization
 
 # Legalize the new cells
