@@ -936,7 +936,8 @@ layout-checks-$(LP): $(LP_FLOW)/final.gds $(LP_FLOW)/final.def $(LP_FLOW)/final.
 LP_SIGNOFF_INPUTS := $(LP_NETLIST) $(ECO_FLOW)/final.def $(LP_FLOW)/final.def $(LP_FLOW)/final.gds \
 	$(MACRO_POWER_VIEWS) $(LP_RTL) $(LP_BENCH)
 
-signoff-$(LP) signoff-compact-lp: layout-checks-$(LP) $(LP_SIGNOFF_INPUTS) views-$(LP)
+signoff-$(LP) signoff-compact-lp: layout-checks-$(LP) check-port-compare selftest-port-compare $(LP_SIGNOFF_INPUTS) \
+	views-$(LP)
 	signoff run $(LP_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full-$(LP) $(SIGNOFF_FLAGS)
 
 signoff-slack-$(LP): $(LP_SIGNOFF_INPUTS)
@@ -948,6 +949,10 @@ signoff-slack-$(LP): $(LP_SIGNOFF_INPUTS)
 ci-$(LP): $(LP_RTL) $(LP_BENCH)
 	signoff validate $(LP_CONFIG)
 	signoff run $(LP_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci-function-$(LP)
+
+# Port comparison of the power-patched RTL with the throttle-patched RTL
+COMPARE_BUILD := $(LP_BUILD)/port_compare
+include tools/compare.mk
 
 clean-flow:
 	rm -rf $(BUILD)/stack $(BUILD)/synth $(FLOW) $(VIEWS) $(BUILD)/macros $(GRADE_BUILD) $(COMPACT_BUILD) $(ECO_BUILD) $(LP_BUILD)
