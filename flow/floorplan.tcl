@@ -91,6 +91,12 @@ log [format "taps take %.2f%% of the trial core" [expr {100 * $tap_share}]]
 # Size the final die
 set core_area [expr {$fixed_area / ($core_utilization - $tap_share)}]
 set die [size_die $core_area]
+
+# Keep the die of an earlier release where a level's settings give it
+if {[info exists die_size]} {
+    log [format "die %.3f x %.3f um from the settings in place of %.3f x %.3f um" {*}$die_size {*}$die]
+    set die $die_size
+}
 make_floorplan $die
 source flow/tracks.tcl
 
