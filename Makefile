@@ -936,9 +936,55 @@ layout-checks-$(LP): $(LP_FLOW)/final.gds $(LP_FLOW)/final.def $(LP_FLOW)/final.
 LP_SIGNOFF_INPUTS := $(LP_NETLIST) $(ECO_FLOW)/final.def $(LP_FLOW)/final.def $(LP_FLOW)/final.gds \
 	$(MACRO_POWER_VIEWS) $(LP_RTL) $(LP_BENCH)
 
+# Power of the level against release 1.3's, from each layout's sign-off power
+# and workload activity: the breakdown by class, unit and register group, and
+# the leakage at the slow corner (0.63 V, 100 C), which may not rise
+LP_POWER_RUN := $(BUILD)/signoff/full-$(LP)
+ECO_POWER_RUN := $(BUILD)/signoff/power-$(ECO)
+LP_POWER_REPORTS := $(LP_BUILD)/power
+
+.PHONY: power-$(ECO) power-report-$(LP) selftest-hot-leakage
+power-$(ECO): $(ECO_SIGNOFF_INPUTS)
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only power --out $(ECO_POWER_RUN)
+
+# Leakage at the slow corner of a sign-off run's layout: $(1) run folder, $(2) report
+define hot_leakage
+	@mkdir -p $(dir $(2))
+	@HOT_DB=$(1)/layout/final.odb HOT_SPEF=$(1)/parasitics/TT.spef HOT_ACTIVITY=$(1)/activity/activity.tcl \
+	    HOT_MACRO_LIBS="$(MACRO_POWER_VIEWS)" HOT_REPORT=$(2) \
+	    $(VIEWER) -no_splash -no_init -threads $(THREADS) -exit scripts/hot_leakage.tcl > $(basename $(2)).log 2>&1 \
+	    || { tail -20 $(basename $(2)).log; exit 1; }
+	@grep '^HOT_LEAKAGE' $(2)
+endef
+
+# Breakdown of a sign-off run's power: $(1) run folder, $(2) netlist, $(3) report, $(4) label
+define power_breakdown
+	$(PYTHON) scripts/power_breakdown.py --instances $(1)/power/instances.tsv --activity $(1)/activity/activity.tcl \
+	    --netlist $(2) --output $(3) --label "$(4)"
+endef
+
+power-report-$(LP): $(MACRO_POWER_VIEWS)
+	@test -f $(LP_POWER_RUN)/power/instances.tsv || { echo "power-report: no power of the level in $(LP_POWER_RUN)"; exit 1; }
+	@test -f $(ECO_POWER_RUN)/power/instances.tsv || { echo "power-report: no power of release 1.3 in $(ECO_POWER_RUN)"; exit 1; }
+	$(call power_breakdown,$(LP_POWER_RUN),$(LP_FLOW)/final.v,$(LP_POWER_REPORTS)/breakdown.rst,release 1.4)
+	$(call power_breakdown,$(ECO_POWER_RUN),$(ECO_FLOW)/final.v,$(LP_POWER_REPORTS)/breakdown_1.3.rst,release 1.3)
+	$(call hot_leakage,$(LP_POWER_RUN),$(LP_POWER_REPORTS)/hot_leakage.rpt)
+	$(call hot_leakage,$(ECO_POWER_RUN),$(LP_POWER_REPORTS)/hot_leakage_1.3.rpt)
+	$(PYTHON) scripts/compare_leakage.py --level $(LP_POWER_REPORTS)/hot_leakage.rpt \
+	    --reference $(LP_POWER_REPORTS)/hot_leakage_1.3.rpt
+	$(MAKE) --no-print-directory selftest-hot-leakage
+	$(PYTHON) tests/cases/power/breakdown_case.py
+
+# Make the leakage comparison fail with the two layouts swapped, unless they
+# leak exactly alike
+selftest-hot-leakage:
+	$(EXPECT_FAIL) --check hot_leakage -- $(PYTHON) scripts/compare_leakage.py \
+	    --level $(LP_POWER_REPORTS)/hot_leakage_1.3.rpt --reference $(LP_POWER_REPORTS)/hot_leakage.rpt
+
 signoff-$(LP) signoff-compact-lp: layout-checks-$(LP) check-port-compare selftest-port-compare $(LP_SIGNOFF_INPUTS) \
-	views-$(LP)
-	signoff run $(LP_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full-$(LP) $(SIGNOFF_FLAGS)
+	views-$(LP) power-$(ECO)
+	signoff run $(LP_CONFIG) -j $(THREADS) --out $(LP_POWER_RUN) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory power-report-$(LP)
 
 signoff-slack-$(LP): $(LP_SIGNOFF_INPUTS)
 	signoff run $(LP_CONFIG) -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/slack-$(LP)
