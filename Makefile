@@ -975,6 +975,25 @@ power-report-$(LP): $(MACRO_POWER_VIEWS)
 	$(MAKE) --no-print-directory selftest-hot-leakage
 	$(PYTHON) tests/cases/power/breakdown_case.py
 
+# Estimates of the level's power at placement, after the tree and after
+# routing, on release 1.3's register and port activity, by which the flow's
+# settings were judged before routing
+LP_ESTIMATE_STAGES := place cts final
+
+.PHONY: power-estimates-$(LP)
+power-estimates-$(LP): $(LP_ESTIMATE_STAGES:%=$(LP_FLOW)/%.odb) $(MACRO_POWER_VIEWS)
+	@test -f $(ECO_POWER_RUN)/activity/activity.tcl || { echo "power-estimates: run make power-$(ECO) first"; exit 1; }
+	@mkdir -p $(LP_POWER_REPORTS)
+	@for stage in $(LP_ESTIMATE_STAGES); do \
+	    spef=; test $$stage = final && spef=$(LP_FLOW)/final.spef; \
+	    ESTIMATE_ACTIVITY=$(ECO_POWER_RUN)/activity/activity.tcl ESTIMATE_MACRO_LIBS="$(MACRO_POWER_VIEWS)" \
+	    ESTIMATE_SPEF=$$spef ESTIMATE_REPORT=$(LP_POWER_REPORTS)/estimate_$$stage.txt \
+	    FLOW_SETTINGS=$(LP_SETTINGS) FLOW_STAGE=power_estimate FLOW_INPUT=$(LP_FLOW)/$$stage.odb \
+	    $(ROUTER_BATCH) flow/power_estimate.tcl > $(LP_POWER_REPORTS)/estimate_$$stage.log 2>&1 \
+	        || { tail -20 $(LP_POWER_REPORTS)/estimate_$$stage.log; exit 1; }; \
+	    grep '^flow: estimate' $(LP_POWER_REPORTS)/estimate_$$stage.log; \
+	done
+
 # Make the leakage comparison fail with the two layouts swapped, unless they
 # leak exactly alike
 selftest-hot-leakage:
