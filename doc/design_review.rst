@@ -437,3 +437,68 @@ the new short paths was left to the ECO stage.
        buffer was needed.
      - Run 19 (ECO stage's patch timing); sign-off hold at the fast corner
        in run 20
+
+Review of the power recovery
+----------------------------
+
+The plan of the power recovery was read against its budgets and hazards,
+before any layout of the level. Five findings were fixed in the plan before
+its limits were locked, and the target stayed at 40.2 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A register behind a new gate that opens only on its own write stops
+       resetting. The throttle at 3 behind a gate on register-6 writes stays
+       3 through a two-cycle reset, and the block then takes at most 250
+       groups in 1,000 cycles after it. A valid bit gated on allocate and
+       leave keeps a stale op through a reset.
+     - high
+     - Every new enable holds every event that changes its registers, the
+       reset first, or the register stays on the free clock. The valid bits,
+       settings and throttle stay on the free clock. The status table's gates
+       open on the registered reset. The entries' gated fields have no reset.
+     - The bench's reset and throttle runs on the patched RTL (run 23's
+       function run), the four-state reset check on the RTL and the netlist,
+       and the port comparison with resets in traffic, which failed on a
+       status gate without its reset term
+   * - P2
+     - The equivalence and RTL checks compare the layout with RTL that
+       already holds the new enables, so a cached bit that misses an eviction
+       proves equal to itself, and the op then replays without end.
+     - medium
+     - The power-patched RTL runs beside the throttle-patched RTL from reset
+       under the bench's models, every output compared in every cycle, over a
+       million cycles with resets and every setting value.
+     - ``make check-port-compare`` in ``make signoff-compact-lp``, and its
+       self-test, which fails at cycle 69 on that planted enable
+   * - P3
+     - The first lever alone cannot reach the target, and a mostly shut gate
+       placed beside its flops turns its stem into free-running wire.
+     - medium
+     - Measure first, budget each lever, gate the idle entries' state, and aim
+       the clock tree and the capacitance at the rest.
+     - Run 22's breakdown and budget, and each trial's estimates at placement,
+       after the tree and after routing (run 23)
+   * - P4
+     - The budget's base left out the macro views' leakage, so the logic's
+       share was overstated.
+     - medium
+     - The base is release 1.3's own figures: 17.97 mW in the macros, 24.41 mW
+       in the cells, a cut of 8.9% of the cells' power.
+     - Run 22
+   * - P5
+     - Power at the typical corner bought with SLVT cells costs several times
+       as much at the slow corner, where the chip's power cap acts.
+     - low
+     - Leakage at SS, 0.63 V, 100 C on the same activity is reported for both
+       layouts and may not rise.
+     - ``make power-report-compact_lp`` in ``make signoff-compact-lp``, which
+       fails if the level leaks more than release 1.3 at the slow corner

@@ -930,6 +930,53 @@ The free spares keep their inputs tied and their outputs open. Rows 1, 7 and
 8 and the east strip's first column apart from groups (6, 4) and (7, 4) are
 untouched, so a later fix finds whole groups there.
 
+Power recovery: release 1.4
+---------------------------
+
+Release 1.4 is a drop-in replacement for release 1.3 in the same slot. It has
+release 1.3's function, the dispatch throttle included, in new base layers,
+and draws less power on the workload. Its ports, pins, pin order, outline,
+clock, modes, port budgets, reset, settings and supply are release 1.3's, and
+its abstract is ``views/compact/isq.lef`` byte for byte, so the chip's
+floorplan, pin assignment and grid do not change. Cells, clock tree, wires,
+parasitics and timing models are its own. You set the throttle as for release
+1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - View
+     - Release 1.3
+     - Release 1.4
+   * - Layout
+     - ``build/compact_eco/views/isq.gds``
+     - ``build/compact_lp/views/isq.gds``
+   * - Abstract
+     - ``views/compact/isq.lef``
+     - ``views/compact/isq.lef``, the same file
+   * - Timing models
+     - ``views/compact_eco/isq_slow.lib``, ``isq_typical.lib``, ``isq_fast.lib``
+     - ``views/compact_lp/isq_slow.lib``, ``isq_typical.lib``, ``isq_fast.lib``
+   * - Netlist
+     - ``build/compact_eco/views/isq.v``
+     - ``build/compact_lp/views/isq.v``
+   * - Parasitics
+     - ``build/compact_eco/views/isq_slow.spef`` and the other corners
+     - ``build/compact_lp/views/isq_slow.spef`` and the other corners
+   * - Constraints
+     - ``build/compact_eco/views/isq_func.sdc``, ``isq_shift.sdc``
+     - ``build/compact_lp/views/isq_func.sdc``, ``isq_shift.sdc``, the same
+       constraints
+
+``make views-compact-lp`` writes the level's views and fails if its abstract
+differs from ``views/compact/isq.lef``. ``make signoff-compact-lp`` signs it
+off. The level adds 100 clock gates inside the block, each with ``scan_en``
+as its test enable, and no flop, so the scan chains keep their count of 8,533
+flops. The chains are stitched anew by place, so their order differs from
+release 1.3's. The spare groups stand where release 1.2 placed them, all
+free, with the same cells as in release 1.2.
+
 What was not checked
 --------------------
 

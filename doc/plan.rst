@@ -1066,3 +1066,199 @@ order, outline and abstract. The sign-off holds them frozen against release
 ``build/compact_eco/``, so ``rtl/`` and ``tb/`` stay as releases 1.0 to 1.2
 built them. The equivalence check compares the revision's layout with the
 synthesis of the patched RTL, and the RTL check with the patched RTL.
+
+Power recovery of the compact outline
+-------------------------------------
+
+The cost-down chip's next base-layer spin takes the block with release 1.3's
+function, the dispatch throttle included, in its base layers, and asks for 5%
+less power in the same slot. The power recovery level is laid out anew on the
+compact floorplan from a synthesis of the throttle's RTL with a power patch on
+top. It must draw at most 40.2 mW on the workload, against release 1.3's
+42.38 mW, and keep every other limit of release 1.3. It is release 1.4, built
+with ``make final-compact-lp`` into ``build/compact_lp/`` and signed off with
+``make signoff-compact-lp``.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown below is release 1.3's, from the sign-off's power figures and
+its power of each instance on the workload (run 20's build, summed by
+``scripts/power_breakdown.py`` in run 22). The macros draw 17.97 mW, of which
+16.0 mW are the estimates that the limits give and 1.55 mW the macro views'
+leakage, so the 2.18 mW must come from the 24.41 mW of the cells, 8.9% of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class of cell
+     - Cells
+     - Power (mW)
+   * - Flops
+     - 8,583
+     - 8.42
+   * - Repair and port buffers
+     - 14,741
+     - 6.01
+   * - Logic
+     - 46,053
+     - 4.78
+   * - Clock tree buffers
+     - 665
+     - 3.83
+   * - Hold buffers
+     - 4,826
+     - 1.21
+   * - Clock gates
+     - 96
+     - 0.15
+   * - Macros, less the estimates
+     - 12
+     - 1.97
+
+A flop on the free clock draws about 1.03 uW on the workload, whether its
+value changes or not, and a flop behind a gate that is mostly shut draws about
+a fifth of that. The register groups that are clocked in every cycle but
+change in few are the idle entries' state of each queue and the status
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Flops
+     - Power (mW)
+     - Clock edges a cycle
+     - Value changes a cycle
+   * - Queue entries' ``slot_q``
+     - 512
+     - 0.54
+     - 1.00
+     - 0.014
+   * - Queue age order ``age_order``
+     - 480
+     - 0.50
+     - 0.98
+     - 0.016
+   * - Queue entries' ``age_q``
+     - 384
+     - 0.43
+     - 1.00
+     - 0.041
+   * - Status table ``ready``
+     - 256
+     - 0.29
+     - 1.00
+     - 0.031
+   * - Queue entries' ``holdoff_q``
+     - 256
+     - 0.26
+     - 1.00
+     - 0.000
+   * - Queue entries' ``need_q`` and ``cached_q``
+     - 256
+     - 0.28
+     - 1.00
+     - 0.023
+   * - Queue entries' ``inflight_q``
+     - 64
+     - 0.08
+     - 1.00
+     - 0.123
+   * - Queues' two-read register ``held``
+     - 64
+     - 0.07
+     - 1.00
+     - 0.000
+
+An entry is valid in 15% of the cycles on the workload, and entries 10 and 11
+of each queue are never allocated. The age order changes rarely too, but a bit
+changes when either of its two entries is allocated, and each queue allocates
+in almost every cycle, so no gate over a group of its bits would be shut
+often. It stays behind the queue's gate.
+
+Levers and budgets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Budget (mW)
+     - Figure that justified it
+   * - Idle entries' state behind a gate for each entry, less the gates
+     - 1.2
+     - 1.47 mW in the 1,472 flops of the six fields, valid 15% of the time
+   * - Status table in groups of eight words, less the gates
+     - 0.15
+     - 0.29 mW; a group is written in about a quarter of the cycles
+   * - Two-read register behind a gate
+     - 0.06
+     - 0.07 mW; it loads only when an op reads one bank twice
+   * - Clock tree: registers placed by their gates, fewer and smaller leaf
+       buffers at a slew aim under the limit
+     - 0.6
+     - 3.83 mW in 665 tree buffers; 27.5 ps of clock-pin slew against 60
+   * - Capacitance: power-priced placement and repair, setup slack beyond the
+       margin given back as smaller cells, fewer hold buffers
+     - 0.6
+     - 6.01 mW in repair buffers and 1.21 mW in hold buffers; setup slack
+       +58.5 ps at SS
+   * - Sum
+     - 2.61
+     - the 2.18 mW needed, with 0.43 mW of margin
+
+The new gates each draw about 3 uW (their clock pins toggle every cycle), so
+about 0.3 mW of the first three levers' flop power goes to the 100 new gates
+and to their enable logic.
+
+New clock gates
+~~~~~~~~~~~~~~~
+
+Every new gate is an instance of the block's clock gate wrapper, with
+``scan_en`` as its test enable, so the block keeps full scan and no flop is
+added. Each enable includes every event that changes its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Registers
+     - Enable
+   * - ``g_port[p].u_queue.g_entry[i].u_state_gate``
+     - 64
+     - ``inflight_q``, ``holdoff_q``, ``age_q``, ``cached_q``, ``slot_q``,
+       ``need_q`` of entry *i* (23 flops)
+     - ``alloc_onehot[i] || valid_q``
+   * - ``u_status.g_bank[b].g_group[g].u_group_gate``
+     - 32
+     - ready bits of words 8 *g* to 8 *g* + 7 of bank *b*
+     - ``!rst_n``, or a clear or a set of bank *b* whose word is in the group
+   * - ``g_port[p].u_queue.u_held_gate``
+     - 4
+     - ``held``
+     - ``enter_hold``
+
+An entry's six fields change only while it is valid or when it is allocated.
+Allocation writes all of them, and nothing reads them while the entry is
+invalid, because every use is qualified by the valid bit. The valid bit itself
+is reset, so it stays on the free clock. The six fields have no reset, so no
+reset event is lost behind the gate. The status table's bits are set by the
+registered reset, which opens every group's gate, so the reset still sets
+every bit. ``held`` loaded only on ``enter_hold`` before, and has no reset.
+The settings and the throttle stay on the free clock.
+
+What the level keeps
+~~~~~~~~~~~~~~~~~~~~
+
+The level keeps release 1.3's function, ports, pins, pin order, outline,
+abstract and every limit, and the compact floorplan, grid and spare groups as
+release 1.2 builds them, all free. The sign-off holds the ports, pins, pin
+order and outline frozen against release 1.3's final layout. Cells, clock tree
+and wires are new. The power patch is ``eco/power_rtl.patch``, which make
+applies after the throttle's patches to copies of ``rtl/`` and ``tb/`` in
+``build/compact_lp/``. The equivalence and RTL checks compare the layout with
+the power-patched RTL, so a port comparison runs the power-patched RTL beside
+the throttle-patched RTL from reset and compares every output in every cycle
+(see the verification plan).

@@ -165,6 +165,58 @@ The figure becomes ``bench_throttle_groups_per_kcycle``, which the level's
 limits hold between 240 and 250. The twelve runs take about 3.5 s together
 under Verilator.
 
+Power recovery
+~~~~~~~~~~~~~~
+
+Release 1.4 runs the same twelve runs on the throttle's patched bench, which
+``design_compact_lp.json`` names with the power-patched RTL. The equivalence
+and RTL checks of the sign-off compare the layout with that RTL, so they
+cannot see an enable that misses an event. A port comparison covers that
+(``make check-port-compare``, part of ``make signoff-compact-lp``). It runs
+the power-patched RTL beside a copy of the throttle-patched RTL, whose module
+names take the prefix ``ref_`` (``tests/port_compare/rename_reference.py``),
+drives both with the same inputs from the bench's rename and ALU models, and
+compares every output, ``scan_out`` included, in every cycle from cycle 0,
+with X counted as a value of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Cycles
+     - 1,000,000 in all, in four seeds of 250,000
+   * - Traffic
+     - random segments of the bench's rename model with different mixes,
+       floods of long ops among them
+   * - Resets
+     - ``rst_n`` low for two to eight cycles at random points in traffic,
+       half of them at the minimum of two, about 319 in all
+   * - Settings
+     - every value of registers 0 to 5 and throttle values 0 to 3, written
+       in traffic from a shuffled deck on top of rename's own packets; a seed
+       fails unless it wrote all 46 values
+   * - ``scan_en``
+     - 0 throughout
+   * - Verdict
+     - ``port_compare: PASS`` with zero mismatches, else the first 20
+       mismatches with cycle and port
+
+``make selftest-port-compare`` plants the fault of the review in a copy of
+the power-patched RTL: each entry's ``cached_q`` moves behind the gate that
+opens on allocation alone, so it misses an eviction. The comparison must then
+fail on a mismatch, and did at cycle 69. Other plants tried by hand failed it
+too (a state gate on the valid bit alone, on allocation alone, the status
+table's gate without the reset, one status bit not reset, the throttle not
+reset), the reset faults only after 42,000 to 77,000 cycles.
+
+The comparison starts from X in both copies, not from a random state, and
+never raises ``scan_en``. The bench model's wait limit is raised from 200 to
+1,000 cycles in these runs, since an op that needs a bank read waited 208
+cycles under one mix of settings (cache insertion off, steering by
+occupancy), the same in both copies.
+
 FIGURE lines
 ------------
 
