@@ -272,9 +272,9 @@ early: $(FLOW)/place.odb
 # placement with its checks, the equivalence of that netlist with the RTL, the
 # early sign-off of its constraints and taps, the checks' self-tests, and the
 # early checks of the grade and of the compact outline, and the function
-# checks of the metal revision
+# checks of the metal revision and of the power recovery
 .PHONY: ci ci-function ci-early ci-$(GRADE)
-ci: ci-function flow-ci equiv-ci equiv-selftest ci-early selftest-checks ci-$(GRADE) ci-compact ci-compact_eco
+ci: ci-function flow-ci equiv-ci equiv-selftest ci-early selftest-checks ci-$(GRADE) ci-compact ci-compact_eco ci-compact_lp
 
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function

@@ -128,8 +128,8 @@ if {[catch {
     }
 
     # Apply the workload activity
-    # No clock is defined, so that every clock pin keeps its own annotated toggle rate. A clock
-    # would make the timer take the ideal clock's rate on gated branches too.
+    # No clock is defined, so that every clock pin keeps its annotated toggle rate. With a clock
+    # the timer gives every pin of the clock network the ideal clock's rate, gated branches too.
     if {[info exists ::env(HOT_SDC)]} {
         foreach path $::env(HOT_SDC) {
             note "reading [file tail $path]"
