@@ -235,3 +235,23 @@ the latest run are in signoff.csv.
      - 0 (44 windows)
      - 75,612
      - 10,349
+   * - :doc:`22-power-measure`
+     - ddc8c42 (run 20's build)
+     - power recovery: release 1.3's power broken down by class, unit and register group, its slow-corner leakage, and the levers' budgets; no layout
+     - +58.5
+     - 0.0
+     - +12.3
+     - 0
+     - 0 (44 windows)
+     - 75,612
+     - 10,349
+   * - :doc:`23-power-attempts`
+     - 3c91006 to f5d8abc
+     - power recovery: function run of the patched RTL, port comparison, three attempts and trials judged by estimates and three sign-off power runs (39.746, 39.672, 39.661 mW); the kept layout's figures are the final stage's own timing and count, not sign-off's
+     - +46.3
+     - 0.0
+     - +8.3
+     - 0
+     - not run
+     - 77,203
+     - 10,326
