@@ -968,6 +968,8 @@ power-report-$(LP): $(MACRO_POWER_VIEWS)
 	@test -f $(ECO_POWER_RUN)/power/instances.tsv || { echo "power-report: no power of release 1.3 in $(ECO_POWER_RUN)"; exit 1; }
 	$(call power_breakdown,$(LP_POWER_RUN),$(LP_FLOW)/final.v,$(LP_POWER_REPORTS)/breakdown.rst,release 1.4)
 	$(call power_breakdown,$(ECO_POWER_RUN),$(ECO_FLOW)/final.v,$(LP_POWER_REPORTS)/breakdown_1.3.rst,release 1.3)
+	$(PYTHON) scripts/clock_wire.py --def $(LP_FLOW)/final.def --label "release 1.4"
+	$(PYTHON) scripts/clock_wire.py --def $(ECO_FLOW)/final.def --label "release 1.3"
 	$(call hot_leakage,$(LP_POWER_RUN),$(LP_POWER_REPORTS)/hot_leakage.rpt)
 	$(call hot_leakage,$(ECO_POWER_RUN),$(LP_POWER_REPORTS)/hot_leakage_1.3.rpt)
 	$(PYTHON) scripts/compare_leakage.py --level $(LP_POWER_REPORTS)/hot_leakage.rpt \
