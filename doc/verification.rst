@@ -211,6 +211,12 @@ too (a state gate on the valid bit alone, on allocation alone, the status
 table's gate without the reset, one status bit not reset, the throttle not
 reset), the reset faults only after 42,000 to 77,000 cycles.
 
+The comparison starts from X in both copies, not from a random state, and
+never raises ``scan_en``. The bench model's wait limit is raised from 200 to
+1,000 cycles in these runs, since an op that needs a bank read waited 208
+cycles under one mix of settings (cache insertion off, steering by
+occupancy), the same in both copies.
+
 After the sign-off, ``make power-report-compact_lp`` checks the level's
 power against release 1.3's, each from its own sign-off power run and
 gate-level activity. It breaks both down by class, unit and register group
@@ -221,12 +227,6 @@ the level leaks more than release 1.3 at that corner. Its self-tests swap the
 two leakage reports, which must fail, and feed the breakdown a truncated power
 table, a garbled activity line and a missing file, each of which must stop
 it.
-
-The comparison starts from X in both copies, not from a random state, and
-never raises ``scan_en``. The bench model's wait limit is raised from 200 to
-1,000 cycles in these runs, since an op that needs a bank read waited 208
-cycles under one mix of settings (cache insertion off, steering by
-occupancy), the same in both copies.
 
 FIGURE lines
 ------------
