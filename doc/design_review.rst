@@ -478,7 +478,8 @@ its limits were locked, and the target stayed at 40.2 mW.
        under the bench's models, every output compared in every cycle, over a
        million cycles with resets and every setting value.
      - ``make check-port-compare`` in ``make signoff-compact-lp``, and its
-       self-test, which fails at cycle 69 on that planted enable
+       self-test, which fails within the first hundred cycles on that planted
+       enable (cycle 71 in run 24)
    * - P3
      - The first lever alone cannot reach the target, and a mostly shut gate
        placed beside its flops turns its stem into free-running wire.

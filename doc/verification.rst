@@ -206,7 +206,8 @@ with X counted as a value of its own.
 ``make selftest-port-compare`` plants the fault of the review in a copy of
 the power-patched RTL: each entry's ``cached_q`` moves behind the gate that
 opens on allocation alone, so it misses an eviction. The comparison must then
-fail on a mismatch, and did at cycle 69. Other plants tried by hand failed it
+fail on a mismatch, and did within the first hundred cycles (cycle 71 in
+run 24). Other plants tried by hand failed it
 too (a state gate on the valid bit alone, on allocation alone, the status
 table's gate without the reset, one status bit not reset, the throttle not
 reset), the reset faults only after 42,000 to 77,000 cycles.

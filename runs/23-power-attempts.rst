@@ -31,7 +31,7 @@ this run, not after it.
 
 The port comparison (``make check-port-compare``) of the patched RTL with the
 throttle's RTL passed 1,000,134 cycles with 319 resets and 31,409 setting
-packets, and its self-test failed as it must, at cycle 69, on a cached bit
+packets, and its self-test failed as it must, at cycle 69 in the trial runs, on a cached bit
 behind the allocation gate.
 
 How the attempts were judged
