@@ -322,7 +322,20 @@ You run every proof and every bad input with::
 The target is not part of ``make ci``. It derives the copies, runs the eight
 tasks one at a time and prints each verdict. It fails if a tool is missing, a
 proof is not proven, a bad input is not refuted, or a task runs past its limit
-of 10 minutes. The logs and traces are left in ``build/formal``.
+of 10 minutes. The logs and traces are left in ``FORMAL_BUILD``
+(``build/formal`` unless you give another folder).
+
+``MUTANT_RTL`` names the RTL folder that the proofs read, ``rtl`` unless you
+give another. For the patched levels you run::
+
+    make mutant-proofs MUTANT_RTL=build/compact_eco/rtl
+    make mutant-proofs MUTANT_RTL=build/compact_lp/rtl
+
+On the power recovery's queue each entry's state sits behind its state gate,
+so ``derive_rtl.py`` also writes a header that names the queue's new gates,
+and the state proof then also requires the latches of the state gates and of
+the two-read register's gate to be equal in both copies. The derivation stops
+with an error on a clock gate in the queue that it does not know.
 
 .. list-table::
    :header-rows: 1
@@ -405,11 +418,20 @@ control mutants caught (run 19, ``signoff run signoff/isq_compact_eco.toml
 250 groups per 1,000 cycles. Before the bench patch, random seeds 1 and 3,
 ``config`` and ``reset`` seed 4 failed on the patched RTL with "disp_ready
 fits no queue depth". The two survivors are release 1.0's, in files that the
-patch does not change, and ``make mutant-proofs`` proves them on ``rtl/``;
-the proofs were not run on the patched copies. No mutant of that draw fell
+patch does not change. No mutant of that draw fell
 in the throttle logic, so seven faults were planted by hand in copies of the
 patched RTL (phase never cleared, cleared from the registered reset,
 throttle not reset, value 1 blocking the wrong phase, the new value taking
 effect a cycle early, the value read from the wrong payload bits, the
 throttle removed), and the throttle run failed on each. Those copies are not
 kept.
+
+On the power recovery the same twelve runs passed on the power-patched RTL,
+with 100% of lines and branches and 29 of 30 and 19 of 20 mutants caught (run
+23). The two survivors are again release 1.0's, the second now in an entry's
+gated state. ``make mutant-proofs`` passed on ``rtl/`` (3 minutes 36
+seconds), on the throttle's copy (2 minutes 56 seconds) and on the power
+recovery's copy (3 minutes 8 seconds): every proof was proven and every bad
+input refuted. A wrong enable planted by hand in entry 0's state gate of the
+mutated copy failed the state proof in 74 s. The same fault in entry 5 ran
+past the limit of 10 minutes without an answer and counts as not checked.

@@ -27,6 +27,15 @@ HOLDOFF_LOST = literal(HOLDOFF_RULE, "end else if (in_read[i] && cancel && i != 
 NEED_STALE = literal("need_q[n] <= used_next[n] && age_next[n] == AGE_WRITTEN && !cached_next[n];",
                      "need_q[n] <= used_next[n] && age_q[n] == AGE_WRITTEN && !cached_next[n];")
 
+# Clock gates of the queue, each with the define that the register comparison reads
+# A gate that the comparison does not know stops the script, so that its latch cannot go unchecked.
+GATES = {
+    "u_entry_gate": None,
+    "u_age_gate": None,
+    "u_state_gate": "QUEUE_STATE_GATE",
+    "u_held_gate": "QUEUE_HELD_GATE",
+}
+
 COPIES = {
     "isq_queue.sv": [DROP_ASSERTIONS],
     "isq_queue_stale_need.sv": [DROP_ASSERTIONS, NEED_STALE],
@@ -41,6 +50,20 @@ def apply(text, edit, name):
     if found != 1:
         sys.exit(f"derive_rtl: FAIL {name}: '{shown}' found {found} times, expected once")
     return re.sub(pattern, lambda match: replacement, text, flags=re.M)
+
+
+def gate_defines(text):
+    found = re.findall(r"^[ \t]*isq_clock_gate\s+(\w+)\s*\(", text, re.M)
+    unknown = sorted(set(found) - set(GATES))
+    if unknown:
+        sys.exit(f"derive_rtl: FAIL queue_gates.svh: clock gate {', '.join(unknown)} is not compared")
+    repeated = sorted(name for name in set(found) if found.count(name) > 1)
+    if repeated:
+        sys.exit(f"derive_rtl: FAIL queue_gates.svh: clock gate {', '.join(repeated)} found more than once")
+    for name in ("u_entry_gate", "u_age_gate"):
+        if name not in found:
+            sys.exit(f"derive_rtl: FAIL queue_gates.svh: clock gate {name} not found")
+    return [GATES[name] for name in found if GATES[name]]
 
 
 def main():
@@ -59,6 +82,12 @@ def main():
             sys.exit(f"derive_rtl: FAIL {name}: a concurrent assertion is left")
         (arguments.out / name).write_text(text)
         print(f"derive_rtl: wrote {arguments.out / name}, {len(edits)} edits")
+
+    # Name the optional gates for the register comparison
+    defines = gate_defines(source)
+    lines = ["// Clock gates of the queue copy", ""] + [f"`define {define}" for define in defines]
+    (arguments.out / "queue_gates.svh").write_text("\n".join(lines) + "\n")
+    print(f"derive_rtl: wrote {arguments.out / 'queue_gates.svh'}, {len(defines)} optional gates")
     return 0
 
 

@@ -1,5 +1,7 @@
 // Queue against its hold-off mutant, register by register
 
+`include "queue_gates.svh"
+
 module holdoff_state
   import isq_pkg::*;
 (
@@ -90,8 +92,27 @@ module holdoff_state
     };
   end
 
+  // Compare the gates of the entry state and the held op, where the queue has them
+  logic [N-1:0] state_gate_differs;
+  logic held_gate_differs;
+
+`ifdef QUEUE_STATE_GATE
+  for (genvar i = 0; i < N; i++) begin : g_state_gate
+    assign state_gate_differs[i] =
+        u_real.g_entry[i].u_state_gate.u_icg.enable_latch != u_mutant.g_entry[i].u_state_gate.u_icg.enable_latch;
+  end
+`else
+  assign state_gate_differs = '0;
+`endif
+
+`ifdef QUEUE_HELD_GATE
+  assign held_gate_differs = u_real.u_held_gate.u_icg.enable_latch != u_mutant.u_held_gate.u_icg.enable_latch;
+`else
+  assign held_gate_differs = 1'b0;
+`endif
+
   always_comb begin
-    assert (port_differs == '0 && entry_differs == '0);
+    assert (port_differs == '0 && entry_differs == '0 && state_gate_differs == '0 && !held_gate_differs);
   end
 
 endmodule
