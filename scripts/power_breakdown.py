@@ -109,8 +109,10 @@ def read_instances(path):
                 values = [float(field) for field in fields[2:]]
             except ValueError:
                 fail(f"{path}:{number}: cannot read the power figures {fields[2:]}")
-            if any(value != value or value < 0 for value in values):
-                fail(f"{path}:{number}: power is negative or not a number")
+            # Internal power can be slightly negative, as the Liberty tables give it for some
+            # transitions, so only switching, leakage and the total must not be.
+            if any(value != value for value in values) or min(values[1:]) < 0:
+                fail(f"{path}:{number}: power is not a number, or switching, leakage or total is negative")
             if fields[0] in power:
                 fail(f"{path}:{number}: instance {fields[0]} is listed twice")
             power[fields[0]] = (fields[1], *values)
