@@ -1021,3 +1021,9 @@ These were never checked:
   and no test patterns were generated.
 * The supply connection of the chip above M7. The IR figure assumes that the
   chip holds the M7 straps at the supply along their length.
+* For release 1.4, any activity but the workload's. Its power and its
+  leakage at the slow corner were measured on the workload alone, and the
+  macros' leakage is their typical figure at every corner. The port
+  comparison with release 1.3's RTL ran from X with ``scan_en`` at 0, so a
+  gate that leaves state unset in both copies, and shifting, are not
+  compared there (the scan shift check covers the chains).
