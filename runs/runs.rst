@@ -255,3 +255,13 @@ the latest run are in signoff.csv.
      - not run
      - 77,203
      - 10,326
+   * - :doc:`24-power-signoff`
+     - 012edab
+     - power recovery from a clean checkout: make signoff-compact-lp to the sign-off, whose first start the out-of-memory killer stopped; the same sign-off alone on that build, SIGNOFF PASS, 30 passed, 39.661 mW; power report against release 1.3
+     - +65.8
+     - 0.0
+     - +6.5
+     - 0
+     - 0 (44 windows)
+     - 77,203
+     - 10,326

@@ -9,8 +9,9 @@ operands and 92-bit payloads (eight 32 x 46 macros) to the ALUs on the east
 edge. Four writeback ports return results from the east. The block, `isq`, is
 one flat level on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz, in
 speed grade 7500 at 937.5 MHz, in the compact outline, a smaller die with
-spare cells, and in the compact outline's metal revision, which adds a
-dispatch throttle made from those spare cells.
+spare cells, in the compact outline's metal revision, which adds a dispatch
+throttle made from those spare cells, and in the power recovery, release
+1.3's function laid out anew in the same slot at lower power.
 
 <img src="runs/isq_final.png" width="300" alt="Routed layout of isq">
 
@@ -69,11 +70,27 @@ give each later level's full table.
 | `isq_7500` | 1.1 | 937.5 MHz (1066 ps) | 127.602 x 191.430 um (24,427 um2) | +15.3 ps | +8.5 ps | 47.1 mW | signed off, released | [12](runs/12-grade-7500-eco.rst), [14](runs/14-release-1.1-bars.rst) | 4695cd9 |
 | `isq_compact` | 1.2 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +58.4 ps | +12.3 ps | 42.3 mW | signed off, released | [17](runs/17-compact-whole-signoff.rst), [18](runs/18-compact-release.rst) | 634b45a |
 | `isq_compact_eco` | 1.3 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +58.5 ps | +12.3 ps | 42.38 mW | signed off, released | [20](runs/20-throttle-signoff.rst), [21](runs/21-throttle-release.rst) | ddc8c42 |
+| `isq_compact_lp` | 1.4 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +65.8 ps | +6.5 ps | 39.66 mW | signed off, not yet released | [24](runs/24-power-signoff.rst) | 012edab |
 
 ## Open items and known limits
 
-Nothing stands in `signoff/pending`, and every level passes its release bars.
-These limits remain:
+Nothing stands in `signoff/pending`. Releases 1.0 to 1.3 pass their release
+bars. Release 1.4 is not yet declared: its sign-off on run 24's build gave
+SIGNOFF PASS with every own check passing, but the sign-off ran apart from
+the `make signoff-compact-lp` that built it (see below), and its release
+bars were not run. These limits remain:
+
+* The power recovery's sign-off ran alone on run 24's build after the first
+  start, inside `make signoff-compact-lp`, was stopped by the out-of-memory
+  killer with other runs beside it; every step before it had passed.
+* The power recovery's port comparison starts both RTL copies from X with
+  `scan_en` at 0, so it does not see state that both leave unset, nor
+  shifting. Its hold slack at the fast corner is +6.5 ps, against +12.3 ps in
+  release 1.3, because its hold margin in repair is 10 ps.
+* The power figures rest on the workload alone and on the macros' estimates,
+  and the power estimates by which the level's settings were judged overstate
+  the logic (27.76 mW for release 1.3's cells, against sign-off's 24.41 mW),
+  so only their differences were used.
 
 * Grade 7500's constraint audit takes about four hours a mode (run 14); its
   patience is now 24. The compact outline's takes about two (runs 17, 18),
@@ -96,7 +113,7 @@ These limits remain:
   them as black boxes.
 * Two mutants survive (bank read enable stuck at 1, and a hold-off load on
   every read); each changes nothing at the ports, which `make mutant-proofs`
-  proves.
+  proves on `rtl/` and on the patched copies of releases 1.3 and 1.4.
 * The equivalence self-test in CI counts an inconclusive result (exit 2) as a
   refusal, since the strict reading of x can leave the changed netlist without
   an answer within the 300 s budget.
@@ -112,13 +129,13 @@ scratch folder before the first build.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the design, bench, coverage and mutants, synthesis and layout through global placement with the floorplan check, the equivalence check of that netlist, the early sign-off of its constraints and taps, the self-tests of the project's checks, the early checks of grade 7500 and of the compact outline, and the lock, design and bench of the metal revision |
+| `make ci` | The test command: sign-off of the design, bench, coverage and mutants, synthesis and layout through global placement with the floorplan check, the equivalence check of that netlist, the early sign-off of its constraints and taps, the self-tests of the project's checks, the early checks of grade 7500 and of the compact outline, and the lock, design and bench of the metal revision and of the power recovery |
 | `make place` | Synthesis, floorplan, scan insertion and placement |
 | `make final gds` | Clock tree, repair, routing, the ECO stage, fill, extraction and the GDS |
 | `make views` | The hand-off views in `build/views`: GDS, LEF abstract, Liberty per corner (each checked against the flat block), netlist, SPEF per corner and SDC per mode; `make views-commit` copies the abstract and the models into `views/` |
 | `make signoff` | The whole layout and the views, the project's own checks, and the whole `signoff run` (`SIGNOFF_FLAGS=--record` or `--release` pass through) |
 | `make ir-strap-ends` | The static IR drop with the M7 straps fed only at their ends, the figure that the integration notes give the chip team |
-| `make signoff-7500`, `make signoff-compact`, `make signoff-compact-eco` | The layout, views, own checks and whole `signoff run` of each later level, in its own folder of `build/`. The release notes give each level's other commands |
+| `make signoff-7500`, `make signoff-compact`, `make signoff-compact-eco`, `make signoff-compact-lp` | The layout, views, own checks and whole `signoff run` of each later level, in its own folder of `build/`. The release notes give each level's other commands |
 | `make mutant-proofs` | The proofs that the two surviving mutants change nothing at the ports (outside CI) |
 | `make model` | The Murphi models of the replay and eviction rules (outside CI; needs the Debian package rumur) |
 
