@@ -122,6 +122,19 @@ at the fast corner came down from +12.3 to +6.5 ps with the hold margin of
 10 ps (release 1.0 signed off with +7.0 ps). The leakage at the slow
 corner fell by 0.089 mW, mostly from 1,653 fewer SLVT cells.
 
+Power report
+------------
+
+.. code-block:: text
+
+   clock_wire: release 1.4: 842 clock nets, 31012.7 um routed, 645 tree buffers on them
+   clock_wire: release 1.3: 762 clock nets, 27689.7 um routed, 665 tree buffers on them
+   HOT_LEAKAGE_MW total 2.229334 stdcell 0.682534 macro 1.546800
+   HOT_LEAKAGE_MW total 2.318472 stdcell 0.771672 macro 1.546800
+   hot_leakage: PASS the level leaks 0.0891 mW less at the slow corner
+   selftest hot_leakage: PASS the check failed on its bad input
+   breakdown case: PASS
+
 Verdict
 -------
 
