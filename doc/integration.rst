@@ -545,7 +545,8 @@ In the first cycle with ``rst_n`` at 1, ``disp_ready`` is 0, so a group that
 you offer then waits and is taken in the next cycle. A writeback in that first
 cycle is taken, and a reservation then keeps one-cycle ops off its port four
 cycles later. ``iss_valid`` stays 0 up to and including the second cycle with
-``rst_n`` at 1. The *Daylesford-ISQ interface*, section "Reset cases", gives
+``rst_n`` at 1. The cluster drops the result of every op issued in or before
+the first cycle of a reset. The *Daylesford-ISQ interface*, section "Reset cases", gives
 all cases.
 
 Register-file macros

@@ -109,7 +109,8 @@ field of width *W*.
      - Reset, active low, synchronous, at least two cycles
 
 While ``iss_valid[p]`` is 0, the other ``iss_`` outputs of port *p* keep the
-values of the last op issued on that port, and are undefined before the first.
+values of the last op issued on that port, and are undefined before the first
+issue after a reset.
 
 Bypass code
 ~~~~~~~~~~~
@@ -163,7 +164,8 @@ Writeback
   of a one-cycle op issued on port *p* in cycle *T* returns in cycle *T* + 1; a
   long op's result returns in cycle *t* + 5 after ``wb_reserve[p]`` = 1 in
   cycle *t*. A register read by an op selected in or after cycle *w* + 1 sees
-  the value.
+  the value. The cluster drops the result of every op issued in or before the
+  first cycle of a reset.
 
 Reservation
   ``wb_reserve[p]`` = 1 in cycle *t* keeps port *p* from issuing a one-cycle op
@@ -317,11 +319,12 @@ The reset is *L* >= 2 cycles of ``rst_n`` = 0, cycles *r* to *r* + *L* - 1.
      - ``iss_valid`` is 0 from cycle *r* + 1 to *r* + *L* + 1. An op selected
        before the reset never issues after it.
    * - Writeback during reset
-     - Dropped. A writeback in cycle *r* + *L* is taken.
+     - Dropped. A writeback in cycle *r* + *L* is taken. The cluster drops the
+       result of every op issued in or before the first cycle of a reset.
    * - Reservation during reset
      - Dropped. A reservation in cycle *r* + *L* blocks cycle *r* + *L* + 4.
    * - State after reset
      - Queues empty, every status bit set, cache invalid, settings at reset
-       values, arbiter pointer at port 0. Register values written before the
+       values, age-out counts 0, arbiter pointer at port 0. Register values written before the
        reset stay in the banks, but rename treats every register as undefined
        until it is written again.

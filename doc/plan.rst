@@ -116,7 +116,7 @@ Configuration packets
 
 A lane with ``disp_kind`` = 1 carries a configuration packet. Its register
 number is ``payload[3:0]`` and its value ``payload[19:4]`` of that lane. The
-packet writes the setting register at the end of its D1 cycle, and the setting
+lane's other fields are ignored. The packet writes the setting register at the end of its D1 cycle, and the setting
 governs every decision made from the next cycle on. A packet uses no queue
 entry and is not issued. Rename sends a packet in a group of its own. If a group
 holds several packets, they are applied in lane order, so a higher lane wins on
@@ -146,7 +146,8 @@ waiting source with that tag, in every queue, becomes ready with *A* = 1 in the
 next cycle. *A* then counts up by one a cycle and stops at 5. A long op
 broadcasts nothing when it is selected.
 
-A W1 broadcast makes every source of that tag ready with *A* = 5, and sets its
+A W1 broadcast makes every source of that tag ready with *A* = 5 in the next
+cycle, and sets its
 cached bit and slot if the result was put into the cache in that cycle. A W1
 broadcast that frees a cache slot (eviction or invalidation) clears the cached
 bit of every source that holds that slot, unless the same broadcast puts the
@@ -259,8 +260,11 @@ for the port from a flop, the port picks nothing else, and the op counts as
 selected, reads source 1 and broadcasts its tag. If the registered
 ``wb_reserve[p]`` bit is 1 in such a cycle and the op is a one-cycle op, the op
 is not selected in that cycle, and the port keeps the first operand and the
-reservation and tries again in the next cycle. Two sources with the same tag
-need one read.
+reservation and tries again in the next cycle. In the cycle in which the op
+counts as selected, each source that is cached by then is read from its slot in
+stage R like any cached source, so a hit moves the entry under LRU and a miss
+cancels the op. Source 0 keeps the value of its first read. Two sources with
+the same tag need one read.
 
 Cancellation and replay
 -----------------------
@@ -336,8 +340,9 @@ Register reuse
 
 Rename dispatches a register as a destination again only when the new op's D1
 cycle comes after the W1 cycle of the previous writer, and after every reader
-of the previous value has issued. The
-execution cluster drops the results of ops issued before a reset. Under these
+of the previous value has issued. After a reset every register may be a
+destination at once. The execution cluster drops the results of ops issued
+before a reset. Under these
 two rules no bank word is read on the edge on which it is written, and a cache
 entry never holds two values of one tag.
 
@@ -364,7 +369,8 @@ The minimum reset length is two cycles of ``rst_n`` = 0. A one-cycle pulse
 would let an op that was in stage R in the pulse's cycle reach the east pins
 after the reset. Reset empties every queue and pipeline stage, sets every
 status bit, invalidates the register cache, returns the settings to their
-reset values, and sets the bank arbiter's pointer so that port 0 has the top
+reset values, clears every port's age-out count, and sets the bank arbiter's
+pointer so that port 0 has the top
 priority in the second cycle with ``rst_n`` = 1, the first cycle after the
 internal reset. The bank and payload macros are not cleared. ``disp_ready`` is 0 in the first cycle in which
 ``rst_n`` is 1 again and can be 1 from the second, and a writeback is taken from
