@@ -808,7 +808,7 @@ LP_VIEWS := $(LP_BUILD)/views
 LP_SETTINGS := flow/settings_$(LP).tcl
 LP_SOURCES = $(COMPACT_SOURCES) $(LP_SETTINGS) $(LP_POWER_HOOK) $(LP_POWER_VCD)
 LP_CONFIG := signoff/$(TOP)_$(LP).toml
-LP_PATCHES := $(ECO_PATCHES) eco/power_rtl.patch
+LP_PATCHES := $(ECO_PATCHES) eco/power_rtl.patch eco/ageout_rtl.patch eco/ageout_bench.patch
 LP_RTL := $(patsubst rtl/%,$(LP_BUILD)/rtl/%,$(RTL))
 LP_BENCH := $(patsubst tb/%,$(LP_BUILD)/tb/%,$(sort $(wildcard tb/*.sv)))
 LP_NETLIST := $(LP_BUILD)/synth/$(TOP)_synth.v
@@ -1020,6 +1020,7 @@ ci-$(LP): $(LP_RTL) $(LP_BENCH)
 # Port comparison of the power-patched RTL with the throttle-patched RTL
 COMPARE_BUILD := $(LP_BUILD)/port_compare
 include tools/compare.mk
+include tools/ageout.mk
 
 clean-flow:
 	rm -rf $(BUILD)/stack $(BUILD)/synth $(FLOW) $(VIEWS) $(BUILD)/macros $(GRADE_BUILD) $(COMPACT_BUILD) $(ECO_BUILD) $(LP_BUILD)
