@@ -42,8 +42,7 @@ include tools/checks.mk
 
 .PHONY: stack synth floorplan place place-report flow-ci check-floorplan \
         check-stack-selftest check-floorplan-selftest early clean-flow \
-        cts repair route eco final gds views layout-checks signoff signoff-slack \
-        ir-strap-ends
+        cts repair route eco final gds views layout-checks signoff signoff-slack
 
 # Rewrite a stamp only when the checksums of its inputs change, so that the
 # targets behind it follow content rather than dates.
@@ -274,7 +273,8 @@ early: $(FLOW)/place.odb
 # early checks of the grade and of the compact outline, and the function
 # checks of the metal revision and of the power recovery
 .PHONY: ci ci-function ci-early ci-$(GRADE)
-ci: ci-function flow-ci equiv-ci equiv-selftest ci-early selftest-checks ci-$(GRADE) ci-compact ci-compact_eco ci-compact_lp
+ci: ci-function flow-ci equiv-ci equiv-selftest ci-early selftest-checks selftest-feed-points ci-$(GRADE) ci-compact \
+	ci-compact_eco ci-compact_lp
 
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
@@ -288,7 +288,7 @@ LAYOUT_CHECKS := check-gds-layers check-grid-share check-slvt check-utilization 
 # The checks take their inputs by variable, so that their self-tests can point
 # them at bad inputs without rebuilding the layout.
 layout-checks: $(FLOW)/final.gds $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef $(FLOORPLAN_DEF)
-	$(MAKE) --no-print-directory $(LAYOUT_CHECKS)
+	$(MAKE) --no-print-directory $(LAYOUT_CHECKS) check-feed-points-$(TOP)
 
 # Whole sign-off after the layout and the project checks. SIGNOFF_FLAGS can
 # add --record or --release.
@@ -303,22 +303,6 @@ signoff: layout-checks $(SIGNOFF_INPUTS) views
 # Timing and electrical checks alone, for use between layouts
 signoff-slack: $(SIGNOFF_INPUTS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/slack
-
-# Static IR drop with each M7 strap fed only at its two ends, the figure that
-# the integration notes give for a chip that meets the straps at the block's
-# north and south edges alone
-STRAP_END_CONFIG := $(BUILD)/feed/$(TOP)-strap-ends.toml
-
-ir-strap-ends: export FEED_DB := $(FLOW)/final.odb
-ir-strap-ends: export FEED_CONFIG := $(STRAP_END_CONFIG)
-ir-strap-ends: export FEED_BASE_CONFIG := signoff/$(TOP).toml
-ir-strap-ends: $(SIGNOFF_INPUTS)
-	$(call run_script,scripts/strap_end_feed.tcl,$(BUILD)/feed/strap_end_feed.log)
-	@echo "ir-strap-ends: the drop is a figure for the chip, so a verdict of FAIL is expected"
-	signoff run $(STRAP_END_CONFIG) -j $(THREADS) --only ir --out $(BUILD)/signoff/ir-strap-ends \
-	    || test $$? -eq 1
-	@grep -E '"name": "drop/' $(BUILD)/signoff/ir-strap-ends/report.json > /dev/null \
-	    || { echo "ir-strap-ends: FAIL, no drop figure in the report"; exit 1; }
 
 # Speed grade 7500: release 1.0's routed layout closed at 1066 ps. Its ECO
 # runs the release's ECO stage in rounds on a copy of the release's routed
@@ -417,6 +401,7 @@ GRADE_CHECK_FILES := FINAL_GDS=$(GRADE_FLOW)/final.gds FINAL_DEF=$(GRADE_FLOW)/f
 layout-checks-$(GRADE): $(GRADE_FLOW)/final.gds $(GRADE_FLOW)/final.def $(GRADE_FLOW)/final.v $(GRADE_FLOW)/final.spef \
 	$(FLOORPLAN_DEF)
 	$(MAKE) --no-print-directory $(LAYOUT_CHECKS) $(GRADE_CHECK_FILES)
+	$(MAKE) --no-print-directory check-feed-points-$(TOP)_$(GRADE)
 
 GRADE_SIGNOFF_INPUTS := $(NETLIST) $(FLOW)/final.def $(GRADE_FLOW)/final.def $(GRADE_FLOW)/final.gds $(MACRO_POWER_VIEWS)
 
@@ -449,7 +434,7 @@ COMPACT_UTILIZATION_PCT := 58
 
 .PHONY: floorplan-$(COMPACT) place-$(COMPACT) place-report-$(COMPACT) final-$(COMPACT) views-$(COMPACT) \
 	views-commit-$(COMPACT) check-floorplan-$(COMPACT) layout-checks-$(COMPACT) signoff-$(COMPACT) \
-	signoff-slack-$(COMPACT) ir-strap-ends-$(COMPACT) ci-$(COMPACT)
+	signoff-slack-$(COMPACT) ci-$(COMPACT)
 
 # One stage of the derivative: $(1) stage, $(2) inputs, the database first
 define compact_stage
@@ -549,6 +534,7 @@ COMPACT_CHECK_FILES := FINAL_GDS=$(COMPACT_FLOW)/final.gds FINAL_DEF=$(COMPACT_F
 layout-checks-$(COMPACT): $(COMPACT_FLOW)/final.gds $(COMPACT_FLOW)/final.def $(COMPACT_FLOW)/final.v \
 	$(COMPACT_FLOW)/final.spef $(COMPACT_FLOW)/grid.def
 	$(MAKE) --no-print-directory $(LAYOUT_CHECKS) check-spare-cells $(COMPACT_CHECK_FILES)
+	$(MAKE) --no-print-directory check-feed-points-$(TOP)_$(COMPACT)
 
 # Make the spare cell check fail on copies of the placed derivative with one
 # group short of its XOR2, and with a spare inverter's output joined to a tie
@@ -572,20 +558,6 @@ signoff-$(COMPACT): layout-checks-$(COMPACT) $(COMPACT_SIGNOFF_INPUTS) views-$(C
 
 signoff-slack-$(COMPACT): $(COMPACT_SIGNOFF_INPUTS)
 	signoff run $(COMPACT_CONFIG) -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/slack-$(COMPACT)
-
-# Static IR drop of the derivative with each M7 strap fed only at its ends
-COMPACT_STRAP_END_CONFIG := $(COMPACT_BUILD)/feed/$(TOP)-strap-ends.toml
-
-ir-strap-ends-$(COMPACT): export FEED_DB := $(COMPACT_FLOW)/final.odb
-ir-strap-ends-$(COMPACT): export FEED_CONFIG := $(COMPACT_STRAP_END_CONFIG)
-ir-strap-ends-$(COMPACT): export FEED_BASE_CONFIG := $(COMPACT_CONFIG)
-ir-strap-ends-$(COMPACT): $(COMPACT_SIGNOFF_INPUTS)
-	$(call run_script,scripts/strap_end_feed.tcl,$(COMPACT_BUILD)/feed/strap_end_feed.log)
-	@echo "ir-strap-ends-$(COMPACT): the drop is a figure for the chip, so a verdict of FAIL is expected"
-	signoff run $(COMPACT_STRAP_END_CONFIG) -j $(THREADS) --only ir --out $(BUILD)/signoff/ir-strap-ends-$(COMPACT) \
-	    || test $$? -eq 1
-	@grep -E '"name": "drop/' $(BUILD)/signoff/ir-strap-ends-$(COMPACT)/report.json > /dev/null \
-	    || { echo "ir-strap-ends-$(COMPACT): FAIL, no drop figure in the report"; exit 1; }
 
 # Continuous integration of the derivative: its configuration, its
 # floorplan through global placement with the floorplan check, and the early
@@ -760,6 +732,7 @@ layout-checks-$(ECO): $(ECO_FLOW)/final.gds $(ECO_FLOW)/final.def $(ECO_FLOW)/fi
 	$(MAKE) --no-print-directory $(LAYOUT_CHECKS) check-spare-cells $(ECO_CHECK_FILES)
 	$(MAKE) --no-print-directory check-floorplan-$(ECO)
 	$(MAKE) --no-print-directory selftest-$(ECO)
+	$(MAKE) --no-print-directory check-feed-points-$(TOP)_$(ECO)
 
 # Make the spare cell check fail on a list that calls a tied spare used, and
 # the chain trace fail on a netlist whose spare flop for phase[1] takes its
@@ -815,7 +788,7 @@ LP_NETLIST := $(LP_BUILD)/synth/$(TOP)_synth.v
 
 include tools/power.mk
 
-.PHONY: sources-$(LP) synth-$(LP) place-$(LP) cts-$(LP) final-$(LP) views-$(LP) views-commit-$(LP) \
+.PHONY: sources-$(LP) synth-$(LP) place-$(LP) cts-$(LP) final-$(LP) views-$(LP) views-commit-$(LP) timing-ageout-$(LP) \
 	layout-checks-$(LP) signoff-$(LP) signoff-slack-$(LP) ci-$(LP) final-compact-lp views-compact-lp \
 	signoff-compact-lp
 
@@ -899,19 +872,23 @@ $(LP_FLOW)/final_picture.sum: flow/picture.tcl flow/common.tcl flow/settings.tcl
 $(LP_FLOW)/$(TOP)_final.png: $(LP_FLOW)/final_picture.sum
 	$(call run_picture,$(LP_FLOW)/final.def,$@)
 
-# Hand-off views of the level. The abstract must equal release 1.2's, since
-# the floorplan, pins and grid are the compact outline's.
+# Setup paths from the age-out counts and the settings register, the two sides
+# of the compare that the age-out mend puts into the select loop
+timing-ageout-$(LP): export FLOW_SETTINGS := $(LP_SETTINGS)
+timing-ageout-$(LP): export AGEOUT_TIMING_DB := $(LP_FLOW)/final
+timing-ageout-$(LP): $(LP_FLOW)/final.odb $(LP_FLOW)/final.spef
+	$(call run_script,scripts/ageout_timing.tcl,$(LP_BUILD)/timing/ageout.log)
+
+# Hand-off views of the level. Its abstract is its own, since its supply
+# pins are the edge-fed grid's M6 and M7 straps.
 views-$(LP) views-compact-lp: $(LP_VIEWS)/$(TOP).gds $(VIEW_MODES:%=$(LP_VIEWS)/$(TOP)_%.sdc) \
 	$(VIEW_CORNERS:%=$(LP_VIEWS)/$(TOP)_%.lib) $(LP_VIEWS)/$(TOP).lef
-	@cmp -s $(LP_VIEWS)/$(TOP).lef views/$(COMPACT)/$(TOP).lef \
-	    || { echo "views-$(LP): FAIL, the abstract of the level differs from views/$(COMPACT)/$(TOP).lef"; exit 1; }
-	@echo "views-$(LP): the abstract of the level equals views/$(COMPACT)/$(TOP).lef"
 
 $(eval $(call view_rules,$(LP_FLOW),$(LP_VIEWS),$(LP_SETTINGS)))
 
 views-commit-$(LP): views-$(LP)
 	mkdir -p views/$(LP)
-	cp $(VIEW_CORNERS:%=$(LP_VIEWS)/$(TOP)_%.lib) views/$(LP)/
+	cp $(LP_VIEWS)/$(TOP).lef $(VIEW_CORNERS:%=$(LP_VIEWS)/$(TOP)_%.lib) views/$(LP)/
 
 # Project checks on the level's layout, spare cells included and all free
 LP_CHECK_FILES := FINAL_GDS=$(LP_FLOW)/final.gds FINAL_DEF=$(LP_FLOW)/final.def \
@@ -932,6 +909,7 @@ layout-checks-$(LP): $(LP_FLOW)/final.gds $(LP_FLOW)/final.def $(LP_FLOW)/final.
 	$(LP_FLOW)/grid.def $(LP_RTL)
 	$(MAKE) --no-print-directory $(LAYOUT_CHECKS) check-spare-cells $(LP_CHECK_FILES)
 	$(MAKE) --no-print-directory check-floorplan-$(LP)
+	$(MAKE) --no-print-directory check-feed-points-$(TOP)_$(LP)
 
 LP_SIGNOFF_INPUTS := $(LP_NETLIST) $(ECO_FLOW)/final.def $(LP_FLOW)/final.def $(LP_FLOW)/final.gds \
 	$(MACRO_POWER_VIEWS) $(LP_RTL) $(LP_BENCH)
@@ -1002,8 +980,8 @@ selftest-hot-leakage:
 	$(EXPECT_FAIL) --check hot_leakage -- $(PYTHON) scripts/compare_leakage.py \
 	    --level $(LP_POWER_REPORTS)/hot_leakage_1.3.rpt --reference $(LP_POWER_REPORTS)/hot_leakage.rpt
 
-signoff-$(LP) signoff-compact-lp: layout-checks-$(LP) check-port-compare selftest-port-compare $(LP_SIGNOFF_INPUTS) \
-	views-$(LP) power-$(ECO)
+signoff-$(LP) signoff-compact-lp: layout-checks-$(LP) check-port-compare selftest-port-compare \
+	check-ageout selftest-ageout timing-ageout-$(LP) $(LP_SIGNOFF_INPUTS) views-$(LP) power-$(ECO)
 	signoff run $(LP_CONFIG) -j $(THREADS) --out $(LP_POWER_RUN) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory power-report-$(LP)
 
@@ -1017,8 +995,80 @@ ci-$(LP): $(LP_RTL) $(LP_BENCH)
 	signoff validate $(LP_CONFIG)
 	signoff run $(LP_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci-function-$(LP)
 
-# Port comparison of the power-patched RTL with the throttle-patched RTL
+# Supply feed points of each level, at the outer ends of its M6 and M7
+# straps, which the level's sign-off configuration includes from signoff/feed/.
+# feed-points-LEVEL writes them from the level's final layout, and
+# check-feed-points-LEVEL fails unless the committed file is what that layout
+# gives. $(1) level, $(2) final database
+FEED_BUILD := $(BUILD)/feed
+
+define feed_points
+.PHONY: feed-points-$(1) check-feed-points-$(1)
+feed-points-$(1) check-feed-points-$(1): export FEED_DB := $(2)
+feed-points-$(1) check-feed-points-$(1): export FEED_OUTPUT := $(FEED_BUILD)/$(1).toml
+
+feed-points-$(1): $(2)
+	$$(call run_script,scripts/edge_feed.tcl,$(FEED_BUILD)/$(1).log)
+	mkdir -p signoff/feed
+	cp $(FEED_BUILD)/$(1).toml signoff/feed/$(1).toml
+
+check-feed-points-$(1): $(2)
+	$$(call run_script,scripts/edge_feed.tcl,$(FEED_BUILD)/$(1).log)
+	@$(MAKE) --no-print-directory compare-feed-points FEED_BUILT=$(FEED_BUILD)/$(1).toml \
+	    FEED_COMMITTED=signoff/feed/$(1).toml
+endef
+
+$(eval $(call feed_points,$(TOP),$(FLOW)/final.odb))
+$(eval $(call feed_points,$(TOP)_$(GRADE),$(GRADE_FLOW)/final.odb))
+$(eval $(call feed_points,$(TOP)_$(COMPACT),$(COMPACT_FLOW)/final.odb))
+$(eval $(call feed_points,$(TOP)_$(ECO),$(ECO_FLOW)/final.odb))
+$(eval $(call feed_points,$(TOP)_$(LP),$(LP_FLOW)/final.odb))
+
+.PHONY: compare-feed-points selftest-feed-points
+compare-feed-points:
+	@test -s "$(FEED_BUILT)" || { echo "feed points: ERROR no built file $(FEED_BUILT)"; exit 2; }
+	@test -s "$(FEED_COMMITTED)" || { echo "feed points: ERROR no committed file $(FEED_COMMITTED)"; exit 2; }
+	@grep -q '^sources\.VDD = ' $(FEED_BUILT) && grep -q '^sources\.VSS = ' $(FEED_BUILT) \
+	    || { echo "feed points: ERROR $(FEED_BUILT) lacks the sources of VDD or VSS"; exit 2; }
+	@if cmp -s $(FEED_BUILT) $(FEED_COMMITTED); then \
+	    echo "feed points: PASS $(FEED_COMMITTED) equals the points of the layout ($$(grep -c '^    \[' $(FEED_BUILT)) points)"; \
+	else \
+	    diff $(FEED_COMMITTED) $(FEED_BUILT) | head -20; \
+	    echo "feed points: FAIL $(FEED_COMMITTED) differs from the layout's points; make feed-points-LEVEL rewrites it"; \
+	    exit 1; \
+	fi
+
+# Move one point of a committed file and expect the comparison to fail
+selftest-feed-points:
+	@mkdir -p $(FEED_BUILD)/selftest
+	@sed '0,/^    \["M7", /s/^    \["M7", \([0-9.]*\), /    ["M7", 1\1, /' signoff/feed/$(TOP).toml > $(FEED_BUILD)/selftest/moved.toml
+	@! cmp -s signoff/feed/$(TOP).toml $(FEED_BUILD)/selftest/moved.toml \
+	    || { echo "selftest feed points: ERROR the point was not moved"; exit 2; }
+	$(EXPECT_FAIL) --check "feed points" -- $(MAKE) --no-print-directory compare-feed-points \
+	    FEED_BUILT=$(FEED_BUILD)/selftest/moved.toml FEED_COMMITTED=signoff/feed/$(TOP).toml
+
+# Port comparison of the power-patched RTL with the throttle-patched RTL. Both
+# carry the age-out mend, so that only the power patch differs between them.
 COMPARE_BUILD := $(LP_BUILD)/port_compare
+COMPARE_REF_BUILD := $(LP_BUILD)/compare_reference
+COMPARE_REF_PATCHES := eco/throttle_rtl.patch eco/ageout_rtl.patch
+COMPARE_REF_RTL := $(patsubst rtl/%,$(COMPARE_REF_BUILD)/rtl/%,$(RTL))
+
+$(COMPARE_REF_BUILD)/sources.sum: $(RTL) $(COMPARE_REF_PATCHES) FORCE
+	$(stamp)
+
+$(COMPARE_REF_BUILD)/sources.done: $(COMPARE_REF_BUILD)/sources.sum
+	rm -rf $(COMPARE_REF_BUILD)/rtl
+	mkdir -p $(COMPARE_REF_BUILD)
+	cp -r rtl $(COMPARE_REF_BUILD)/
+	@for patch in $(COMPARE_REF_PATCHES); do \
+	    echo "sources: applying $$patch to the comparison's reference"; \
+	    patch -p1 --no-backup-if-mismatch -s -d $(COMPARE_REF_BUILD) < $$patch || exit 1; \
+	done
+	@touch $@
+
+$(COMPARE_REF_RTL): $(COMPARE_REF_BUILD)/sources.done
+
 include tools/compare.mk
 include tools/ageout.mk
 

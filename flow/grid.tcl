@@ -19,7 +19,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the grid builder runs no stack from M1 to M7 through an M6 strap, and an M6
 # strap thin enough to pass between the rail stacks takes no via from M5.
 set tie_pitch [expr {$m7_strap_pitch * $m7_tie_every}]
-define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $tie_strap_width -pitch $tie_pitch -offset $m7_strap_offset \
     -spacing [expr {$m7_strap_pitch / 2 - $tie_strap_width}]
@@ -78,14 +78,17 @@ foreach edge $edges {
     }
 }
 log "$extra_ties extra tie straps beside open rail ends"
-add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -offset $m6_strap_offset
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset $m7_strap_offset
+
+# Run the straps out to the die's edges where the chip's grid meets them there
+set strap_extent [expr {$straps_to_die_edge ? {-extend_to_boundary} : {}}]
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -pitch $m6_strap_pitch -offset $m6_strap_offset {*}$strap_extent
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch -offset $m7_strap_offset {*}$strap_extent
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 # Join the macros' M4 supply pins to the M6 straps with M5 straps
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo $macro_halo
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo $grid_macro_halo
 add_pdn_stripe -grid macros -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch -offset [expr {$macro_m5_pitch / 4}]
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

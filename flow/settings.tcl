@@ -79,7 +79,10 @@ set rail_via_end_cap 0.008
 set edge_tie_step 0.432
 set macro_m5_width 0.12
 set macro_m5_pitch 2.16
+set grid_macro_halo $macro_halo
 set supply_pin_layer M7
+set supply_pin_layers [list $supply_pin_layer]
+set straps_to_die_edge 0
 
 # Scan
 set scan_chain_count 8

@@ -114,6 +114,35 @@ proc lef_shapes {path} {
     return $shapes
 }
 
+# Join rectangles of one layer that continue each other, since the grid
+# builder can write a strap's pin in several pieces
+proc merge_shapes {shapes} {
+    set rects [lmap shape $shapes { lassign $shape layer x0 y0 x1 y1; list $layer $x0 $y0 $x1 $y1 }]
+    set joined 1
+    while {$joined} {
+        set joined 0
+        set count [llength $rects]
+        for {set i 0} {$i < $count && !$joined} {incr i} {
+            lassign [lindex $rects $i] layer a0 b0 a1 b1
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                lassign [lindex $rects $j] other c0 d0 c1 d1
+                if {$other ne $layer} continue
+                if {$a0 == $c0 && $a1 == $c1 && $d0 <= $b1 && $c0 <= $a1 && $b0 <= $d1} {
+                    set merged [list $layer $a0 [expr {min($b0, $d0)}] $a1 [expr {max($b1, $d1)}]]
+                } elseif {$b0 == $d0 && $b1 == $d1 && $c0 <= $a1 && $a0 <= $c1} {
+                    set merged [list $layer [expr {min($a0, $c0)}] $b0 [expr {max($a1, $c1)}] $b1]
+                } else {
+                    continue
+                }
+                set rects [lreplace [lreplace $rects $j $j] $i $i $merged]
+                set joined 1
+                break
+            }
+        }
+    }
+    lsort [lmap rect $rects { format "%s %.3f %.3f %.3f %.3f" {*}$rect }]
+}
+
 proc box_text {layer box} {
     format "%s %.3f %.3f %.3f %.3f" $layer [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
 }
@@ -148,14 +177,16 @@ proc check_abstract {path block order} {
         set straps {}
         foreach wire [[$block findNet $net_name] getSWires] {
             foreach box [$wire getWires] {
-                if {![$box isVia] && [[$box getTechLayer] getName] eq $::supply_pin_layer} {
-                    lappend straps [box_text $::supply_pin_layer $box]
+                if {[$box isVia]} continue
+                set layer_name [[$box getTechLayer] getName]
+                if {$layer_name in $::supply_pin_layers} {
+                    lappend straps [box_text $layer_name $box]
                 }
             }
         }
-        set found [lsort [dict get $shapes $net_name]]
-        if {![llength $straps] || $found ne [lsort $straps]} {
-            lappend problems "$net_name pin has [llength $found] shapes for [llength $straps] $::supply_pin_layer straps"
+        set found [merge_shapes [dict get $shapes $net_name]]
+        if {![llength $straps] || $found ne [merge_shapes $straps]} {
+            lappend problems "$net_name pin has [llength $found] shapes for [llength $straps] straps on [join $::supply_pin_layers {, }]"
         }
     }
 

@@ -44,7 +44,7 @@ foreach range [list $signal_layers $clock_layers] {
     lassign [split $range -] low high
     check {[level $high] <= [level $top_layer]} "settings: routing layers $range"
 }
-foreach layer [list $west_pin_layer $east_pin_layer $south_pin_layer $supply_pin_layer] {
+foreach layer [list $west_pin_layer $east_pin_layer $south_pin_layer {*}$supply_pin_layers] {
     check {[level $layer] <= [level $top_layer]} "settings: pin layer $layer"
 }
 check {$payload_orientation in {R0 MX} && $bank_orientation in {MY R180}} \

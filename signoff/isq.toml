@@ -1,5 +1,5 @@
 # Daylesford-ISQ sign-off configuration for the block isq
-include = "signoff/isq.limits.toml"
+include = ["signoff/isq.limits.toml", "signoff/feed/isq.toml"]
 design = "design.json"
 
 # The timing audit traces each of the 1,732 ports before and after the clock
@@ -122,9 +122,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# Static IR drop is the block's own share, measured from its supply pins (the M7
-# straps) to its cells, so no feed points are named. The chip lands its supply on
-# the straps along the block (see the power section of the specification).
+# Static IR drop, fed only where the chip's grid can meet the block: the
+# chip has no layer above M7, so it joins the M7 straps at the north and south
+# edges and the M6 straps at the east and west edges. The feed points, one at
+# each outer strap end, are written from the final layout into
+# signoff/feed/ (make feed-points-LEVEL), and make check-feed-points-LEVEL
+# holds them to the layout.
 [power]
 mode = "func"
 

@@ -1,0 +1,79 @@
+# Supply feed points at the block's edges
+
+source flow/common.tcl
+set block_db $::env(FEED_DB)
+set output $::env(FEED_OUTPUT)
+read_db $block_db
+set block [ord::get_db_block]
+
+# Find the outer ends of the M6 and M7 straps. The chip has no layer above
+# M7, so its grid meets the block only where the M7 straps end at the north
+# and south edges and the M6 straps at the east and west edges. Each end is fed
+# at a point just inside the strap, because a source must lie on the net's
+# wires. An end counts as outer when it lies within half a micron of the
+# net's outermost end on that layer and side.
+set core [$block getCoreArea]
+set tolerance [ord::microns_to_dbu 0.5]
+set inset 0.35
+set tables {}
+foreach net_name {VDD VSS} {
+    set boxes [dict create M6 {} M7 {}]
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} continue
+            set layer [[$box getTechLayer] getName]
+            if {[dict exists $boxes $layer]} {
+                dict lappend boxes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set points {}
+    foreach layer {M6 M7} {
+        set shapes [dict get $boxes $layer]
+        if {[llength $shapes] == 0} { fail "no $layer strap on $net_name in $block_db" }
+        if {$layer eq "M7"} {
+            set low [tcl::mathfunc::min {*}[lmap shape $shapes {lindex $shape 1}]]
+            set high [tcl::mathfunc::max {*}[lmap shape $shapes {lindex $shape 3}]]
+        } else {
+            set low [tcl::mathfunc::min {*}[lmap shape $shapes {lindex $shape 0}]]
+            set high [tcl::mathfunc::max {*}[lmap shape $shapes {lindex $shape 2}]]
+        }
+        set ends 0
+        foreach shape $shapes {
+            lassign $shape x0 y0 x1 y1
+            if {$layer eq "M7"} {
+                set x [microns [expr {($x0 + $x1) / 2}]]
+                if {$y0 - $low <= $tolerance} { lappend points [list M7 $x [expr {[microns $y0] + $inset}]]; incr ends }
+                if {$high - $y1 <= $tolerance} { lappend points [list M7 $x [expr {[microns $y1] - $inset}]]; incr ends }
+            } else {
+                set y [microns [expr {($y0 + $y1) / 2}]]
+                if {$x0 - $low <= $tolerance} { lappend points [list M6 [expr {[microns $x0] + $inset}] $y]; incr ends }
+                if {$high - $x1 <= $tolerance} { lappend points [list M6 [expr {[microns $x1] - $inset}] $y]; incr ends }
+            }
+        }
+        if {$layer eq "M7"} {
+            set inside [format "%.3f and %.3f um inside the core's south and north edges" \
+                [microns [expr {$low - [$core yMin]}]] [microns [expr {[$core yMax] - $high}]]]
+        } else {
+            set inside [format "%.3f and %.3f um inside the core's west and east edges" \
+                [microns [expr {$low - [$core xMin]}]] [microns [expr {[$core xMax] - $high}]]]
+        }
+        log "$net_name: $ends $layer strap ends fed, the outermost $inside"
+    }
+    set lines [lmap point [lsort -unique [lsort -real -index 2 [lsort -real -index 1 $points]]] {
+        lassign $point layer x y
+        format {    ["%s", %.3f, %.3f],} $layer $x $y
+    }]
+    lappend tables "sources.$net_name = \[\n[join $lines \n]\n\]"
+}
+
+# Write the points as a part of a sign-off configuration
+file mkdir [file dirname $output]
+set channel [open $output w]
+puts $channel "# Supply feed points at the block's edges, written by scripts/edge_feed.tcl"
+puts $channel "# from [file tail $block_db] of the level's final layout. Do not edit; make"
+puts $channel "# rebuilds it and compares it with this file."
+puts $channel "\[power\]"
+puts $channel [join $tables \n]
+close $channel
+log "wrote $output"
