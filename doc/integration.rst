@@ -386,20 +386,21 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The block's limit of 3% of the supply on each rail is its own share of the
-chip's budget. It is measured from the block's M7 straps to its cells, with
-each strap held at the supply along its whole length. The drop in your grid up
-to the straps belongs to the chip and adds to the block's. You must therefore
-land your supply on the M7 straps along their length over the block, through
-your connection above M7, and not only where the straps end.
+chip's budget, and the drop in your grid up to the block adds to it. Your
+grid has no layer above M7, so it can meet the block's straps only at the
+block's edges: continue your M7 straps into the block's M7 straps at the
+north and south edges, and your M6 straps into its M6 straps at the east and
+west edges. The block's sign-off feeds each net at one point on every outer
+end of its M6 and M7 straps (the files in ``signoff/feed/``) and nowhere else,
+and measures the drop from those points to the cells.
 
-Fed over the straps in this way, the block drops 1.37% on VDD and 1.06% on
-VSS (9.6 mV and 7.4 mV at 42.5 mW of workload power, run 08). A connection at
-the north and south ends of each strap alone would add the drop along the
-straps. Fed only there, with the feed points at both ends of all 29 straps,
-the block drops 11.05% on VDD and 10.28% on VSS from the feed points to its
-cells (77.4 mV and 72.0 mV, run 08), against its limit of 3%. These figures
-include the block's own share. ``make ir-strap-ends`` repeats that analysis on
-the current layout.
+Release 1.4's grid is sized for that feed. Its M6 and M7 straps reach the
+die's edges and are its supply pins, and its drop is given in its section
+below. Releases 1.0 to 1.3 have release 1.0's grid, sized for a feed along
+the M7 straps, whose M6 straps stop short of the core's east and west edges.
+Fed at the outer strap ends, they drop 5.6% to 6.6% (the release notes,
+"Faults of releases 1.0 to 1.3", give each release's figure), so they miss
+the limit by about a factor of two.
 
 Reduced metal stack
 -------------------
@@ -791,14 +792,10 @@ once. It is in no scan chain: its SI and SE are tied low, and its QN is open.
 To use a spare, you cut its input from the tie net, connect its pins, and
 route the changed nets on the existing layers.
 
-The derivative's timing, power and drop figures, fed over the M7 straps as
-described under Static IR drop, are in the README's table of the compact
-outline, with the run that gave them. Fed only at the two ends of each of its
-M7 straps,
-it drops 9.45% on VDD and 9.65% on VSS from the feed points to its cells
-(66.2 mV and 67.5 mV, ``make ir-strap-ends-compact`` on run 15's layout),
-against 11.05% and 10.28% for release 1.0. The straps are 20 um shorter,
-which outweighs the higher current density.
+The derivative's timing and power figures are in its section of the release
+notes, with the run that gave them. Fed at the outer ends of its M6 and M7
+straps, it drops 5.89% on VDD and 5.88% on VSS (run 25), against 5.93% and
+5.58% for release 1.0.
 
 Metal revision: dispatch throttle
 ---------------------------------
@@ -934,14 +931,17 @@ untouched, so a later fix finds whole groups there.
 Power recovery: release 1.4
 ---------------------------
 
-Release 1.4 is a drop-in replacement for release 1.3 in the same slot. It has
-release 1.3's function, the dispatch throttle included, in new base layers,
-and draws less power on the workload. Its ports, pins, pin order, outline,
-clock, modes, port budgets, reset, settings and supply are release 1.3's, and
-its abstract is ``views/compact/isq.lef`` byte for byte, so the chip's
-floorplan, pin assignment and grid do not change. Cells, clock tree, wires,
-parasitics and timing models are its own. You set the throttle as for release
-1.3.
+Release 1.4 replaces release 1.3 in the same slot. It has release 1.3's
+function, the dispatch throttle included, in new base layers, with the
+age-out limit applied as the interface states, and draws less power on the
+workload. Its ports, signal pins, pin order, outline, clock, modes, port
+budgets, reset and settings are release 1.3's, so the chip's floorplan and
+pin assignment do not change. Its grid and supply pins are new: M6 and M7
+straps of 0.544 um, VDD and VSS alternating every 2.56 um on each layer, run
+out to the die's edges, where your grid meets them. Its abstract
+``views/compact_lp/isq.lef`` has these supply pins, and otherwise the shapes
+of ``views/compact/isq.lef``. Cells, clock tree, wires, parasitics and timing
+models are its own. You set the throttle as for release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -955,7 +955,7 @@ parasitics and timing models are its own. You set the throttle as for release
      - ``build/compact_lp/views/isq.gds``
    * - Abstract
      - ``views/compact/isq.lef``
-     - ``views/compact/isq.lef``, the same file
+     - ``views/compact_lp/isq.lef``
    * - Timing models
      - ``views/compact_eco/isq_slow.lib``, ``isq_typical.lib``, ``isq_fast.lib``
      - ``views/compact_lp/isq_slow.lib``, ``isq_typical.lib``, ``isq_fast.lib``
@@ -970,9 +970,9 @@ parasitics and timing models are its own. You set the throttle as for release
      - ``build/compact_lp/views/isq_func.sdc``, ``isq_shift.sdc``, the same
        constraints
 
-``make views-compact-lp`` writes the level's views and fails if its abstract
-differs from ``views/compact/isq.lef``. ``make signoff-compact-lp`` signs it
-off. The level adds 100 clock gates inside the block, each with ``scan_en``
+``make views-compact-lp`` writes the level's views, and ``make
+signoff-compact-lp`` signs it off and compares the rebuilt abstract and
+models with the committed ones. The level adds 100 clock gates inside the block, each with ``scan_en``
 as its test enable, and no flop, so the scan chains keep their count of 8,533
 flops. The chains are stitched anew by place, so their order differs from
 release 1.3's. The spare groups stand where release 1.2 placed them, all
@@ -1020,8 +1020,8 @@ These were never checked:
 * Scan beyond shifting. Equivalence was proved with ``scan_en`` at 0 and the
   scan outputs left out, the shift simulation was run on all eight chains,
   and no test patterns were generated.
-* The supply connection of the chip above M7. The IR figure assumes that the
-  chip holds the M7 straps at the supply along their length.
+* Your grid up to the block's edges. The IR figure starts at the feed points
+  on the outer strap ends, as if your grid held them at the supply.
 * For release 1.4, any activity but the workload's. Its power and its
   leakage at the slow corner were measured on the workload alone, and the
   macros' leakage is their typical figure at every corner. The port

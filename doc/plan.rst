@@ -222,8 +222,12 @@ cycle, and the port selects nothing.
 
 Age-out: under *cached first*, a port counts the cycles in which it had a
 candidate and its oldest candidate was not selected. The count stands still
-while the port holds a two-read op. Once the count has reached the age-out
-limit, the port picks as under *oldest first*. Whenever the oldest candidate
+while the port holds a two-read op, goes on while the port picks as under
+*oldest first*, and stops at 15. In each cycle the pick compares the count
+with the limit that holds in that cycle, so a limit written by a packet
+applies from the cycle after the packet's D1 cycle, whatever the count. Once
+the count has reached the age-out limit, the port picks as under *oldest
+first*. Whenever the oldest candidate
 is selected (or enters the two-read hold), the count is cleared, whether or not
 it had reached the limit. A limit of 0,
 or the *oldest first* preference, clears the count and turns the age-out
@@ -456,8 +460,8 @@ Power grid
 ----------
 
 The grid is built from the M1 rails, M6 horizontal straps and M7 vertical
-straps. The block's supply pins are the M7 straps, where the chip grid
-arrives from above.
+straps. The block's supply pins are the M7 straps, and in release 1.4 the M6
+straps as well. The chip's grid joins them at the block's edges.
 
 .. list-table::
    :header-rows: 1
@@ -509,57 +513,66 @@ is not part of those estimates, so the analysis reads a copy of the views
 without it, made at build time.
 
 The limit of 3% of the supply on each rail is the block's own share of the
-chip's supply budget. The drops of the levels of a hierarchy add, so the drop
-in the chip's grid up to the block's supply pins is the chip's share, and the
-block's share is measured from its supply pins, the M7 straps, to its cells.
-The straps are held at the supply along their whole length, which is how the
-sign-off command feeds a block that names no feed points. The chip must
-therefore land its supply on the M7 straps along the block, through its own
-connection above M7. How it does so is the chip's design and not part of the
-block's stack.
+chip's supply budget, since the drops of the levels of a hierarchy add. The
+chip has no layer above M7, so its grid can meet the block's straps only at
+the block's edges, where they continue into the chip's grid: the M7 straps at
+the north and south edges and the M6 straps at the east and west edges. The
+analysis feeds each net at one point on every outer end of its M6 and M7
+straps and at no other place. ``scripts/edge_feed.tcl`` writes the points from
+the final layout into ``signoff/feed/``, which each level's sign-off
+configuration includes, and ``make check-feed-points-LEVEL`` fails when the
+committed points are not those of the layout. The drop in the chip's grid up
+to the block's edges is the chip's share.
 
-A feed at the two ends of each M7 strap alone cannot meet 3% with any grid
-inside the track share. The figures below are for the workload power of
-42.5 mW, which is 60.7 mA at 0.7 V over 24,400 um2, and M7 at 0.401 ohm a
-square.
+Fed at the edges, the current of the middle of the die flows along the
+straps to the edges, so the drop is set by the straps' metal, not by the
+rails. For a uniform load fed at both ends, a strap layer of sheet resistance
+*R* (ohm a square, divided by the share of the width that one net's straps
+take) drops *J R L*\ :sup:`2` / 8 at its middle, with *J* the current per
+unit area and *L* the length between the feeds. With *J* constant, the drop
+does not depend on the die's size at a fixed aspect ratio, only on the power.
+The M6 straps, fed 110 um apart, are the shorter path, and the M7 straps, fed
+168 um apart, the longer. The mesh of both drops less than either alone.
 
 .. list-table::
    :header-rows: 1
 
-   * - Grid, fed at the strap ends
-     - Drop at mid-height
-   * - M7 at 15% of the width for each net, ideal vias and rails
-     - about 29 mV (4.1%)
-   * - M7 at the full 30% track share, which is 11.5% of metal for each net,
-       because a 0.544 um strap blocks 0.709 um of tracks
-     - about 40 mV (5.7%)
-   * - M6 and M7 both at the full share, fed on all four edges
-     - about 15 mV in the mesh, and about 5 mV more in the rails, ties and
-       vias (2.9%)
+   * - Grid, fed at the outer strap ends
+     - VDD
+     - VSS
+   * - Release 1.2's grid (M7 0.544 um and M6 0.288 um, every 8.64 um for
+       each net, 16.6% and 10.2% of the tracks), release 1.3 at 42.38 mW
+     - 5.90%
+     - 5.89%
+   * - The same grid, release 1.4's function at 39.7 mW
+     - 5.16%
+     - 5.38%
+   * - M6 and M7 both 0.544 um every 5.12 um for each net (28.6% and 28.2%
+       of the tracks), rails tied under every M7 strap
+     - 2.48%
+     - 3.38%
+   * - The same, with the core's tie straps reaching the rails at the top and
+       bottom of the rows between bank macros (release 1.4)
+     - 2.48%
+     - 2.39%
 
-The drop under the pin feed sits in the M1 rails between tie-downs, where
-the rails are 18 nm wide, and at the rails' open ends beside the macros and at
-the core's edges. With each net tied every 17.28 um and no ties beside the
-open ends, the grid dropped 4.86% on VDD and 3.01% on VSS (run 07's layout).
-Ties every 17.28 um with ties beside the open ends gave 2.30% and 1.97%, and
-ties every 8.64 um with ties beside the open ends give 1.37% and 1.06% (run 08),
-which leaves margin for the macro estimates. The worst cells are in short rows
-between the payload and bank macro columns, and at the east edge.
+With the M6 and M7 straps at about 28% of their tracks, the mesh drops
+about 16 mV at the middle of the die, between the macro columns. What is left
+of the limit is spent in the rails. The last row below and the first row
+above a bank macro end at the macro's halo, where the core's tie straps used
+to stop as well, so their outer rails were fed from the column's east edge
+alone and dropped 7 mV more (VSS at 23.7 mV). The macro grid's halo is
+therefore half the placement halo in y, and the tie straps reach those rails.
+The widths cannot grow, since the kit's width tables for M6 and M7 end at
+0.544 um, and the track share of 30% allows a pitch of no less than about
+4.8 um, so the grid has little room left beyond release 1.4's.
 
-Under the pin feed the M7 straps carry current only down to their crossings
-with M6, and M6 carries it at most 4.32 um, so their widths no longer set the
-drop. The grid holds more M6 and M7 metal than this feed needs. The straps are
-kept at their widths so that the chip's grid can land on them and so that the
-strap-end figure below stays comparable. If the east buses need more M6 or M7
-tracks, narrower straps are the first place to find them.
-
-The kit's width table for M7 ends at 0.544 um, so the straps cannot be made
-wider. The last case would leave no margin for the macro estimates and would
-take the M6 and M7 tracks that the east buses need. The present grid fed only
-at the strap ends drops 11.1% on VDD and 10.3% on VSS (run 08, ``make
-ir-strap-ends``), against 16.2% and 12.6% for the grid of run 07. The
-integration notes give that figure as what such a chip connection would
-give.
+The rows of the table are sign-off's ``--only ir`` on release 1.3's layout
+and on trial layouts of release 1.4 (run 25), each at its own workload power.
+Release 1.4's own figure is in its run record and the release notes.
+Releases 1.0 to 1.3 keep release 1.0's grid, which was sized for a feed along
+the M7 straps, and miss the limit under the edge feed (the release notes give
+their figures).
 
 Sizes and margins
 -----------------
@@ -844,8 +857,9 @@ release 1.0). Each region's density is reported at placement
      - 0.62
      - 0.614 (2,942 um2 in 4,793 um2)
 
-The grid keeps its layers, widths, pitches and tie-down rule. With the same
-power in 20% less core, the static drop is expected near 1.7%.
+The grid keeps its layers, widths, pitches and tie-down rule. Fed at the
+edges, it drops about as much as release 1.0's, because the drop follows the
+power and not the die's size (see "Static IR drop").
 
 Spare cells
 ~~~~~~~~~~~
@@ -1255,16 +1269,34 @@ registered reset, which opens every group's gate, so the reset still sets
 every bit. ``held`` loaded only on ``enter_hold`` before, and has no reset.
 The settings and the throttle stay on the free clock.
 
+Age-out mend and edge-fed grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The level also carries two mends that releases 1.0 to 1.3 lack.
+``eco/ageout_rtl.patch``, applied after the power patch, makes the pick
+compare a port's age-out count with the limit of its own cycle, and lets the
+count go on while the oldest waits, up to 15, as section "Pick" states. The
+compare of two 4-bit flops now sits in front of the choice between the two
+candidates, in the select loop (timed by ``scripts/ageout_timing.tcl``).
+``eco/ageout_bench.patch`` adds the test that fails without the mend (see the
+verification plan).
+
+The level's grid is sized for the feed at the edges (see "Static IR drop"):
+M6 and M7 straps of 0.544 um every 5.12 um for each net, VDD and VSS
+alternating every 2.56 um, run out to the die's edges, with the rails tied
+under every M7 strap and the core's tie straps reaching the rows beside the
+bank macros. Both layers' straps are supply pins.
+
 What the level keeps
 ~~~~~~~~~~~~~~~~~~~~
 
-The level keeps release 1.3's function, ports, pins, pin order, outline,
-abstract and every limit, and the compact floorplan, grid and spare groups as
-release 1.2 builds them, all free. The sign-off holds the ports, pins, pin
-order and outline frozen against release 1.3's final layout. Cells, clock tree
-and wires are new. The power patch is ``eco/power_rtl.patch``, which make
-applies after the throttle's patches to copies of ``rtl/`` and ``tb/`` in
-``build/compact_lp/``. The equivalence and RTL checks compare the layout with
-the power-patched RTL, so a port comparison runs the power-patched RTL beside
-the throttle-patched RTL from reset and compares every output in every cycle
-(see the verification plan).
+The level keeps release 1.3's function apart from the age-out mend, its
+ports, signal pins, pin order, outline and every limit, and the compact
+floorplan and spare groups as release 1.2 builds them, all free. The
+sign-off holds the ports, pins, pin order and outline frozen against release
+1.3's final layout. Cells, clock tree, grid, wires and the abstract's supply
+pins are new. The patches are applied by make after the throttle's patches to
+copies of ``rtl/`` and ``tb/`` in ``build/compact_lp/``. The equivalence and
+RTL checks compare the layout with the patched RTL, so a port comparison runs
+it beside the throttle-patched RTL with the age-out mend from reset and
+compares every output in every cycle (see the verification plan).

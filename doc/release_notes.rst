@@ -6,14 +6,67 @@ release. Release 1.0 is the block at 850 MHz. Each later release adds a level
 beside it, and the earlier levels stay as they are. The runs that these notes
 name are recorded in `Runs <../runs/runs.rst>`_.
 
+Faults of releases 1.0 to 1.3
+-----------------------------
+
+Releases 1.0, 1.1, 1.2 and 1.3 have two faults. They are not rebuilt, so
+both stay in them. Release 1.4 has neither.
+
+Age-out limit. The pick compares a port's age-out count with the limit of
+the cycle before, and stops the count once it has reached the limit. A
+lowered limit therefore takes effect one cycle late, and a limit raised while
+a port picks as under *oldest first* is ignored until its oldest candidate
+has been selected. Picks after a packet that writes register 5 in traffic can
+differ from the interface's rule, "Configuration packet in mid-traffic", by
+one cycle, or by as many cycles as the oldest op waits. With a constant
+limit the releases follow the specification.
+
+Static IR drop. Each release's sign-off fed its grid over its M7 straps
+along their whole length, which needs a connection from above M7 that the
+reduced stack does not have. Fed only at the outer ends of its M6 and M7
+straps, where the chip's grid can meet them, each release drops about twice
+its limit of 3%. Each release's sign-off configuration now names those feed
+points, so its sign-off is no longer SIGNOFF PASS, and ``signoff/pending``
+lists the misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - VDD
+     - VSS
+     - Workload power
+   * - 1.0
+     - 5.93% (41.5 mV)
+     - 5.58% (39.1 mV)
+     - 42.5 mW
+   * - 1.1
+     - 6.55% (45.9 mV)
+     - 6.18% (43.2 mV)
+     - 47.1 mW
+   * - 1.2
+     - 5.89% (41.2 mV)
+     - 5.88% (41.2 mV)
+     - 42.3 mW
+   * - 1.3
+     - 5.90% (41.3 mV)
+     - 5.89% (41.2 mV)
+     - 42.38 mW
+
+The figures are from ``signoff run --only ir`` on each release's layout,
+rebuilt byte for byte from this checkout, with the feed points of
+``signoff/feed/`` (run 25).
+
 Release 1.0
 -----------
+
+Release 1.0 has the two faults of "Faults of releases 1.0 to 1.3".
 
 Release 1.0 is commit 20882d6. A ``make signoff`` from a clean checkout of that
 commit gave SIGNOFF PASS with every own check passing (run 09), and
 ``signoff run signoff/isq.toml --release`` on the same build gave SIGNOFF PASS,
-30 checks passed, with the same figures (run 10). Nothing stands in
-``signoff/pending``. Later commits change documents, records, make targets,
+30 checks passed, with the same figures (run 10), with the IR feed of that
+time. Later commits change documents, records, make targets,
 the proofs of the surviving mutants, the project's clock insertion check and
 the speed grade's files, not release 1.0's design, constraints, layout flow or
 sign-off limits. Of release 1.0's own scripts, the grid script gained one log
@@ -25,7 +78,11 @@ stitch scripts gained branches that only the derivative's settings take (the
 spare cells' area, the east strip's width from its logic, and spare flops
 left out of the chains), and the placement report prints each region's
 density and the gcell usage of each layer. Release 1.0's final DEF is byte
-for byte the same after them (runs 15 and 16).
+for byte the same after them (runs 15 and 16). The grid script later gained
+settings for the straps' extent, the supply pin layers and the macro grid's
+halo, which only release 1.4 changes, and the sign-off configuration gained
+the feed points at the strap ends. Releases 1.0 to 1.3's final DEFs are byte
+for byte the same after that change (run 25).
 
 The release's targets against its measured results, its picture and its
 commands are in the `README <../README.md>`_.
@@ -42,6 +99,8 @@ database, between routing and the final stage.
 
 Release 1.1, speed grade 7500
 -----------------------------
+
+Release 1.1 has the two faults of "Faults of releases 1.0 to 1.3".
 
 Grade 7500 is the same block closed at 937.5 MHz (1066 ps), for a chip that
 pairs the core with LPDDR5X-7500 memory and keeps the fabric bridge at 1:1. It
@@ -63,8 +122,10 @@ Targets and results
 
 Figures are from run 12, a whole ``make signoff-7500 SIGNOFF_FLAGS=--record``
 from a clean checkout of commit 4695cd9, unless the row says otherwise.
-**Grade 7500 is signed off**: that run gave SIGNOFF PASS (30 checks passed),
-and every check of the project's own passed on the grade's layout. Its figures
+That run gave SIGNOFF PASS (30 checks passed) with the IR feed of that time,
+and every check of the project's own passed on the grade's layout. Fed at the
+outer strap ends, the grade misses the IR limit (run 25), so it is not signed
+off under this checkout's configuration. Its figures
 stand in ``runs/signoff.csv`` under ``isq_7500``. The release bars on the
 grade's build passed in run 14 (see "Release" below).
 
@@ -118,10 +179,10 @@ grade's build passed in run 14 (see "Release" below).
      - bench workload at 1066 ps, run 12
      - met
    * - Static IR drop
-     - at most 3% per rail, macros at 2.21 and 1.11 mW
-     - VDD 1.51%, VSS 1.17% at 47.1 mW (macro powers are estimates)
-     - sign-off ir and power, run 12
-     - met
+     - at most 3% per rail, fed at the outer strap ends, macros at 2.21 and 1.11 mW
+     - VDD 6.55%, VSS 6.18% at 47.1 mW (macro powers are estimates)
+     - sign-off ir, run 25
+     - missed
    * - SLVT share
      - at most 25% of cells
      - 11.66% (8.89% in release 1.0)
@@ -198,6 +259,8 @@ only documents, records, that patience and the grade's recorded figures.
 Release 1.2, compact outline
 ----------------------------
 
+Release 1.2 has the two faults of "Faults of releases 1.0 to 1.3".
+
 The compact outline is release 1.0's RTL and synthesized netlist at 850 MHz,
 laid out again in a die of 114.480 x 171.720 um (19,658 um2, 80.5% of release
 1.0's) for the smaller slot of a cost-down core. It keeps release 1.0's
@@ -219,9 +282,10 @@ Targets and results
 
 Figures are from run 17, the clean checkout of commit 634b45a whose ``make
 signoff-compact SIGNOFF_FLAGS=--record`` built the derivative with its views,
-ran the own checks and gave **SIGNOFF PASS** (30 passed), and from run 15 for
-the densities, the congestion and the strap-end IR drop, on a layout that is
-byte for byte the same.
+ran the own checks and gave **SIGNOFF PASS** (30 passed) with the IR feed of
+that time, from run 15 for the densities and the congestion, on a layout that
+is byte for byte the same, and from run 25 for the IR drop fed at the outer
+strap ends, under which the level misses 3%.
 
 .. list-table::
    :header-rows: 1
@@ -292,21 +356,16 @@ byte for byte the same.
      - pass, RTL and netlist
      - own scan and reset checks, run 17
      - met
-   * - Static IR drop, fed at the strap ends only
-     - figure for the chip, not a limit
-     - VDD 9.45%, VSS 9.65% (release 1.0: 11.05% and 10.28%)
-     - ``make ir-strap-ends-compact``, run 15's layout
-     - measured
    * - Hand-off views
      - rebuilt views equal the committed ones
      - LEF and three Liberty files equal; each model within 1 ps of the flat layout
      - sign-off rebuilt and own model check, run 17
      - met
    * - Static IR drop
-     - at most 3% per rail, fed over its M7 supply pins
-     - VDD 1.71%, VSS 1.36% at 42.3 mW (release 1.0: 1.37% and 1.06% at 42.5 mW; macro powers are estimates)
-     - sign-off ir and power, run 17
-     - met
+     - at most 3% per rail, fed at the outer strap ends
+     - VDD 5.89%, VSS 5.88% at 42.3 mW (release 1.0: 5.93% and 5.58% at 42.5 mW; macro powers are estimates)
+     - sign-off ir, run 25
+     - missed
    * - DRC, LVS, routing
      - as release 1.0
      - none in 44 of 216 windows, nor in two more draws of 44; clean
@@ -365,8 +424,6 @@ Commands
      - The derivative's views in ``build/compact/views``, with its own abstract; ``make views-commit-compact`` copies the abstract and models into ``views/compact``
    * - ``make signoff-compact``
      - The derivative's layout, views, own checks (the spare cell check among them) and whole ``signoff run signoff/isq_compact.toml``
-   * - ``make ir-strap-ends-compact``
-     - The derivative's static IR drop with its M7 straps fed only at their ends
 
 Release
 ~~~~~~~
@@ -384,6 +441,8 @@ The sign-off takes the record and the release bars only in separate runs.
 
 Release 1.3, metal revision with dispatch throttle
 --------------------------------------------------
+
+Release 1.3 has the two faults of "Faults of releases 1.0 to 1.3".
 
 The metal revision is the compact outline's routed layout with a dispatch
 throttle for the chip's power manager, made from 78 of its spare cells by
@@ -412,8 +471,9 @@ The picture shows the nets routed again and the used spares over the die
 (run 19's layout, whose DEF run 20 rebuilt byte for byte). Figures are from
 run 20, the clean checkout of commit ddc8c42 whose ``make signoff-compact-eco
 SIGNOFF_FLAGS=--record`` built the revision with its views, ran the own checks
-and gave **SIGNOFF PASS** (30 passed), and from run 19 for the patch's own
-paths, on the same layout.
+and gave **SIGNOFF PASS** (30 passed) with the IR feed of that time, from run
+19 for the patch's own paths, on the same layout, and from run 25 for the IR
+drop fed at the outer strap ends, under which the revision misses 3%.
 
 .. list-table::
    :header-rows: 1
@@ -475,10 +535,10 @@ paths, on the same layout.
      - own spare cell check, run 20
      - met
    * - Static IR drop
-     - at most 3% per rail
-     - VDD 1.71%, VSS 1.36% at 42.38 mW (release 1.2: 42.35 mW; macro powers are estimates)
-     - sign-off ir and power, run 20
-     - met
+     - at most 3% per rail, fed at the outer strap ends
+     - VDD 5.90%, VSS 5.89% at 42.38 mW (macro powers are estimates)
+     - sign-off ir, run 25
+     - missed
    * - Grid track share, SLVT share, layers
      - at most 30%; at most 25%; nothing above M7
      - 10.42% and 16.27%; 7.29%; no shape above M7

@@ -168,12 +168,44 @@ under Verilator.
 Power recovery
 ~~~~~~~~~~~~~~
 
-Release 1.4 runs the same twelve runs on the throttle's patched bench, which
-``design_compact_lp.json`` names with the power-patched RTL. The equivalence
+Release 1.4 runs the same twelve runs on the throttle's patched bench with
+``eco/ageout_bench.patch`` on top, which ``design_compact_lp.json`` names with
+the patched RTL. The bench patch adds the age-out change test, which the
+config run runs at its end and ``+test=ageout_change`` runs alone. It starts
+from a reset, fills the banks, and plays five rounds, each checking the issue
+cycle of every op of the ports involved against the count rule of the
+specification's section "Pick".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Round
+     - Case
+   * - Limit 10 to 1
+     - A packet in the cycle of a long result's W1 lowers the limit. The
+       count reaches the new limit in the first cycle that the limit holds,
+       so the oldest op, which needs a bank read, must be selected then and
+       not a cycle later.
+   * - Limit 2 to 3
+     - The same with a raised limit, which must delay the oldest op by a
+       cycle.
+   * - Limit 1 to 4, 8 and 15
+     - The oldest op of port 1 is refused its bank while port 2 holds it for
+       a one-cycle op kept waiting by 25 reservations. A packet raises the
+       limit while port 1 picks as under *oldest first*. The count, still
+       counting, is then below the new limit, so port 1 must select younger
+       ops until the count reaches it.
+
+``make check-ageout`` runs the test alone on the level's copies, and ``make
+selftest-ageout`` runs it on a copy without ``eco/ageout_rtl.patch``, where
+every round must fail. On that copy the bench stopped with 7 errors, one or
+two in each round. The equivalence
 and RTL checks of the sign-off compare the layout with that RTL, so they
 cannot see an enable that misses an event. A port comparison covers that
 (``make check-port-compare``, part of ``make signoff-compact-lp``). It runs
-the power-patched RTL beside a copy of the throttle-patched RTL, whose module
+the level's RTL beside a copy of the throttle-patched RTL with the age-out
+mend, so that only the power patch differs between them, whose module
 names take the prefix ``ref_`` (``tests/port_compare/rename_reference.py``),
 drives both with the same inputs from the bench's rename and ALU models, and
 compares every output, ``scan_out`` included, in every cycle from cycle 0,
@@ -211,6 +243,10 @@ run 24). Other plants tried by hand failed it
 too (a state gate on the valid bit alone, on allocation alone, the status
 table's gate without the reset, one status bit not reset, the throttle not
 reset), the reset faults only after 42,000 to 77,000 cycles.
+
+With the reference's age-out mend left out, the same comparison failed in
+all four seeds (15 mismatches in the 292,987 cycles compared), so its random
+setting packets reach the age-out limit in traffic.
 
 The comparison starts from X in both copies, not from a random state, and
 never raises ``scan_en``. The bench model's wait limit is raised from 200 to

@@ -26,9 +26,12 @@ and commands. Runs are recorded in [runs/](runs/runs.rst).
 ## Targets and results
 
 Figures are from run 09, a whole `make signoff` from a clean checkout of
-commit 20882d6 (RTL frozen at 1356fe1), unless the row says otherwise.
-**The block is signed off**: that run gave SIGNOFF PASS, and every check of
-the project's own passed.
+commit 20882d6 (RTL frozen at 1356fe1), unless the row says otherwise. That
+run gave SIGNOFF PASS with the IR feed of that time, and every check of the
+project's own passed. **Release 1.0 is not signed off** under this
+checkout's sign-off configuration: fed only at the outer ends of its M6 and
+M7 straps, where the chip's grid can meet them, it misses the IR limit (run
+25), and it has the age-out fault of the release notes.
 
 | Target | Limit | Measured | By | Status |
 |---|---|---|---|---|
@@ -46,7 +49,7 @@ the project's own passed.
 | Routing layers | M1 to M7, nothing above | no shape on M8, M9, V7, V8, V9 or Pad | own GDS layer check, sign-off routing, run 09 | met |
 | Grid track share | at most 30% on M6 and M7 | 10.19% and 16.41% | own grid check, run 09 | met |
 | SLVT share | at most 25% of cells | 8.89% | own SLVT check, run 09 | met |
-| Static IR drop | at most 3% per rail, the block's share, fed over its M7 supply pins | VDD 1.37%, VSS 1.06% at 42.5 mW (macro powers are estimates) | sign-off ir, run 09 | met |
+| Static IR drop | at most 3% per rail, the block's share, fed at the outer ends of its M6 and M7 straps | VDD 5.93%, VSS 5.58% at 42.5 mW (macro powers are estimates) | sign-off ir, run 25 | missed |
 | DRC | no class beyond a stock block's | none in 52 of 260 windows; none in two more draws (run 08) | sign-off drc, run 09 | met |
 | LVS, routing, antennas | clean | clean, 0 router markers; the kit has no antenna rules | sign-off lvs, routing, run 09 | met |
 | Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 100% and 100%; 29 of 30 and 19 of 20, the two survivors proved harmless | sign-off, run 09; `make mutant-proofs` | met |
@@ -134,7 +137,7 @@ scratch folder before the first build.
 | `make final gds` | Clock tree, repair, routing, the ECO stage, fill, extraction and the GDS |
 | `make views` | The hand-off views in `build/views`: GDS, LEF abstract, Liberty per corner (each checked against the flat block), netlist, SPEF per corner and SDC per mode; `make views-commit` copies the abstract and the models into `views/` |
 | `make signoff` | The whole layout and the views, the project's own checks, and the whole `signoff run` (`SIGNOFF_FLAGS=--record` or `--release` pass through) |
-| `make ir-strap-ends` | The static IR drop with the M7 straps fed only at their ends, the figure that the integration notes give the chip team |
+| `make feed-points-LEVEL`, `make check-feed-points-LEVEL` | The supply feed points at the outer strap ends, which each level's sign-off configuration includes from `signoff/feed/`, written from the level's layout, and their check against it |
 | `make signoff-7500`, `make signoff-compact`, `make signoff-compact-eco`, `make signoff-compact-lp` | The layout, views, own checks and whole `signoff run` of each later level, in its own folder of `build/`. The release notes give each level's other commands |
 | `make mutant-proofs` | The proofs that the two surviving mutants change nothing at the ports (outside CI) |
 | `make model` | The Murphi models of the replay and eviction rules (outside CI; needs the Debian package rumur) |
