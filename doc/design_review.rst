@@ -222,29 +222,27 @@ requirements and the landed grid.
        M7 strap between its ends. The pin feed holds only if the chip lands
        its supply along the straps.
      - high
-     - The requirement on the chip is stated in the integration notes (supply
-       section), with the drop that a feed at the strap ends alone would add.
-       The chip's connection above M7 is the chip's design, not part of the
-       block's stack.
-     - Run 08 (``make ir-strap-ends`` on the final grid)
+     - Adopted later. Every level's sign-off feeds the block only at the
+       outer ends of its M6 and M7 straps (``signoff/feed/``). Releases 1.0
+       to 1.3 miss 3% there and are listed in ``signoff/pending``, and
+       release 1.4's grid is sized for that feed.
+     - Run 25 (each release's drop at the edge feed), run 26
    * - F2
      - The estimate that a feed at the strap ends cannot meet 3% left out M6
        and took 15% of metal per net, where a 0.544 um strap blocks 0.709 um
        of tracks and the 30% share allows 11.5%. The plan also said that the
        straps could widen, but the kit's M7 width table ends at 0.544 um.
      - high
-     - The specification (section "Static IR drop") gives the corrected
-       figures, including M6 and a feed on all four edges, as the reason for
-       the feed model.
-     - The specification's derivation; run 08 (measured drop at both feeds)
+     - The specification (section "Static IR drop") gives the drop along the
+       straps for M6 and M7 fed on all four edges, and the measured drop of
+       each grid at that feed.
+     - Run 25 (release 1.3's grid and release 1.4's trial grids)
    * - F3
      - The same metal reads 16.2% with the strap-end feed and much less with
        the pin feed, so the change of feed could read as an eased target.
      - high
-     - The 3% stays as it was and is the block's own share, measured from its
-       supply pins. The strap-end figure stays visible in the specification
-       and the integration notes.
-     - Run 08 (both figures on the same grid)
+     - The 3% stays as it was, and the feed is now the edge feed (F1).
+     - Run 25
    * - F4
      - The patience of the constraint audit rested on a run time that no run
        had measured (about 8 s a port in one note, 90 minutes a mode in
@@ -503,3 +501,54 @@ its limits were locked, and the target stayed at 40.2 mW.
        layouts and may not rise.
      - ``make power-report-compact_lp`` in ``make signoff-compact-lp``, which
        fails if the level leaks more than release 1.3 at the slow corner
+
+Review of the age-out mend and the edge-fed grid
+------------------------------------------------
+
+The age-out mend and release 1.4's edge-fed grid were read by a reviewer who
+had no part in them, with the requirements, the specification, the patch and
+the grid settings, after the first layouts of the grid and before the
+level's sign-off. The mend's cases (a limit lowered, raised and set to 0, a
+change of preference, a two-read hold, a reset, the count at 15 with a limit
+of 15, cycles without a candidate), the select loop's timing, the track
+share, the drop estimate, the straps at the die's edges and the smaller
+macro-grid halo gave no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The interface described register 5 as the cycles in which the oldest
+       candidate may be passed over, while the specification counts every
+       cycle with a candidate in which the oldest is not selected, refusals
+       of its bank included. With a limit of 2 and the oldest refused its
+       bank for two cycles, the specification picks oldest first in the
+       third cycle and a younger cached op waits, while the register's text
+       lets it issue.
+     - low
+     - The register's description now follows the specification's rule.
+     - The age-out change test (limit 1 to 4, 8 and 15), whose count rises
+       while the oldest is refused
+   * - G1
+     - Every outer strap end is taken as an ideal source, but rename lies
+       against the west edge, where the dispatch pins are. With the west M6
+       ends left unfed the mesh alone was estimated at about 4.2%.
+     - medium
+     - The integration notes state that your grid must meet the straps on
+       all four edges, and give the drop with the west edge unfed.
+     - Run 26 (``signoff run --only ir`` with the west points left out)
+   * - G2
+     - The level's configuration named ``signoff/feed/isq_compact_lp.toml``
+       and ``views/compact_lp/isq.lef`` before either was committed, so its
+       validation in CI would fail.
+     - low
+     - Both were written by make from the level's layout and committed
+       before its sign-off.
+     - ``make check-feed-points-isq_compact_lp`` and the sign-off's rebuilt
+       check in run 26

@@ -216,7 +216,9 @@ cycle after the packet's D1 cycle.
      - age-out limit
      - 4
      - 8
-     - Cycles that the oldest candidate may be passed over under *cached
+     - Age-out limit under *cached first*: the number of cycles with a
+       candidate in which the oldest candidate is not selected, refusals of
+       its bank included, after which the port picks as under *oldest
        first*; 0 turns the age-out off
    * - 6
      - dispatch throttle
@@ -229,10 +231,13 @@ Register 6 exists only in release 1.3, the metal revision of the compact
 outline, and in release 1.4, its power recovery. Releases 1.0, 1.1 and 1.2
 ignore it like any number not listed. In releases 1.3 and 1.4 the dispatch
 handshake has one more condition, given below. Release 1.4 has release 1.3's
-interface cycle for cycle: the same ports, settings and handshakes. Its new
-clock gates hold only state that no port shows, and a comparison of the two
-RTL copies at every output in every cycle checks that (see the verification
-plan).
+ports, settings and handshakes. It follows the rule for a configuration
+packet in mid-traffic below for the age-out limit too, which releases 1.0 to
+1.3 apply a cycle late, or not at all while a port picks as under *oldest
+first* (see their release notes). Apart from that, release 1.4 behaves as
+release 1.3 cycle for cycle: its new clock gates hold only state that no port
+shows, and a comparison of the two RTL copies, both with the age-out mend,
+at every output in every cycle checks that (see the verification plan).
 
 Meeting requests
 ----------------

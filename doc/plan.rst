@@ -222,8 +222,8 @@ cycle, and the port selects nothing.
 
 Age-out: under *cached first*, a port counts the cycles in which it had a
 candidate and its oldest candidate was not selected. The count stands still
-while the port holds a two-read op, goes on while the port picks as under
-*oldest first*, and stops at 15. In each cycle the pick compares the count
+while the port holds a two-read op, goes on while the age-out makes the port
+pick as under *oldest first*, and stops at 15. In each cycle the pick compares the count
 with the limit that holds in that cycle, so a limit written by a packet
 applies from the cycle after the packet's D1 cycle, whatever the count. Once
 the count has reached the age-out limit, the port picks as under *oldest
@@ -541,7 +541,7 @@ The M6 straps, fed 110 um apart, are the shorter path, and the M7 straps, fed
      - VDD
      - VSS
    * - Release 1.2's grid (M7 0.544 um and M6 0.288 um, every 8.64 um for
-       each net, 16.6% and 10.2% of the tracks), release 1.3 at 42.38 mW
+       each net, 16.3% and 10.4% of the tracks), release 1.3 at 42.38 mW
      - 5.90%
      - 5.89%
    * - The same grid, release 1.4's function at 39.7 mW

@@ -624,14 +624,19 @@ Release 1.4, power recovery of the compact outline
 
 The power recovery is release 1.3's function, the dispatch throttle
 included, laid out anew in the compact outline's base layers at lower power,
-as a drop-in replacement for release 1.3. A power patch
-(``eco/power_rtl.patch``, applied by make after the throttle's patches to
-copies in ``build/compact_lp``) puts the idle queue entries' state, the
-status table and the two-read register behind 100 new clock gates. The
-layout keeps release 1.2's die, floorplan, pins, grid and spare groups, and
-its stages price the workload's power in placement and repair, aim the clock
-tree at a slew nearer its limit, give setup slack beyond the margin back as
-smaller cells, and repair hold to a margin of 10 ps. ``make
+in release 1.3's slot. A power patch (``eco/power_rtl.patch``, applied by
+make after the throttle's patches to copies in ``build/compact_lp``) puts the
+idle queue entries' state, the status table and the two-read register
+behind 100 new clock gates. The age-out patch (``eco/ageout_rtl.patch``)
+mends the age-out fault of releases 1.0 to 1.3, and a bench patch
+(``eco/ageout_bench.patch``) adds its test. The layout keeps release 1.2's
+die, floorplan, signal pins and spare groups, with a grid of its own sized
+for the feed at the die's edges: M6 and M7 straps of 0.544 um every 5.12 um
+for each net, run out to the edges and all of them supply pins. Its stages
+price the workload's power in placement and repair, aim the clock tree at a
+slew nearer its limit, give setup slack beyond the margin back as smaller
+cells, repair hold to a margin of 10 ps, and the ECO stage repairs hold at
+the fast corner to 8 ps after routing. ``make
 signoff-compact-lp`` builds and signs it off, and
 ``signoff/isq_compact_lp.toml`` is its configuration. The specification's
 section "Power recovery of the compact outline" gives the measured breakdown,
