@@ -33,7 +33,7 @@ set eco_hold_margin 8
 # The chip has no layer above M7, so its grid meets the block's straps only at
 # the die's edges, the M7 straps at the north and south edges and the M6
 # straps at the east and west edges. Fed there, release 1.2's grid dropped
-# 5.9% (M7 at 16.6% of its tracks, M6 at 10.2%). Both layers here take 0.544 um
+# 5.9% (M7 at 16.3% of its tracks, M6 at 10.4%). Both layers here take 0.544 um
 # straps every 5.12 um for each net, about 28% of their tracks, which cuts the
 # drop along the straps by 1.7 on M7 and 3.2 on M6, and the rails are tied
 # under every M7 strap. The straps run out to the die's edges, and both
