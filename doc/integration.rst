@@ -396,7 +396,11 @@ and measures the drop from those points to the cells.
 
 Release 1.4's grid is sized for that feed. Its M6 and M7 straps reach the
 die's edges and are its supply pins, and its drop is given in its section
-below. Releases 1.0 to 1.3 have release 1.0's grid, sized for a feed along
+below. That figure needs every edge fed. Rename lies against the west edge,
+but your M6 straps must still reach the block's M6 straps there: with the
+west ends left unfed, release 1.4 drops 3.76% on VDD and 3.55% on VSS
+(run 26). Because the drops of the levels add, whatever the block leaves of
+the 3% is what your grid may drop up to the block's edges. Releases 1.0 to 1.3 have release 1.0's grid, sized for a feed along
 the M7 straps, whose M6 straps stop short of the core's east and west edges.
 Fed at the outer strap ends, they drop 5.6% to 6.6% (the release notes,
 "Faults of releases 1.0 to 1.3", give each release's figure), so they miss
@@ -941,7 +945,10 @@ straps of 0.544 um, VDD and VSS alternating every 2.56 um on each layer, run
 out to the die's edges, where your grid meets them. Its abstract
 ``views/compact_lp/isq.lef`` has these supply pins, and otherwise the shapes
 of ``views/compact/isq.lef``. Cells, clock tree, wires, parasitics and timing
-models are its own. You set the throttle as for release 1.3.
+models are its own. You set the throttle as for release 1.3. Fed at the outer
+ends of its M6 and M7 straps on all four edges, it drops 2.48% on VDD and
+2.48% on VSS (17.4 and 17.3 mV at 40.08 mW, run 26), which leaves 0.52% of
+the 3% for your grid up to its edges.
 
 .. list-table::
    :header-rows: 1
@@ -988,7 +995,11 @@ release 1.0. The compact outline signed off in the same way from a clean
 checkout of commit 634b45a (run 17) and passed its release bars on that build
 (run 18), which makes release 1.2. The metal revision signed off from a
 clean checkout of commit ddc8c42 (run 20) and passed its release bars on that
-build (run 21), which makes release 1.3.
+build (run 21), which makes release 1.3. Those runs fed the IR check along
+the M7 straps. Fed at the outer strap ends, as every configuration now does,
+releases 1.0 to 1.3 miss the IR limit (run 25) and are listed in
+``signoff/pending``. The power recovery signed off with that feed from a
+clean checkout of commit 085afc3 (run 26).
 What the sign-off leaves out is listed here.
 
 These were never checked:

@@ -547,8 +547,8 @@ The M6 straps, fed 110 um apart, are the shorter path, and the M7 straps, fed
    * - The same grid, release 1.4's function at 39.7 mW
      - 5.16%
      - 5.38%
-   * - M6 and M7 both 0.544 um every 5.12 um for each net (28.6% and 28.2%
-       of the tracks), rails tied under every M7 strap
+   * - M6 and M7 both 0.544 um every 5.12 um for each net (27.5% of the
+       tracks of each layer), rails tied under every M7 strap
      - 2.48%
      - 3.38%
    * - The same, with the core's tie straps reaching the rails at the top and

@@ -649,13 +649,11 @@ the levers and the new gates, and the integration notes give the views.
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-Figures are from run 24, the clean checkout of commit 012edab, whose ``make
+Figures are from run 26, the clean checkout of commit 085afc3, whose ``make
 signoff-compact-lp SIGNOFF_FLAGS=--record`` built the level with its views,
-ran the own checks and the port comparison, and started the sign-off, which
-the out-of-memory killer stopped with other runs beside it. The same
-``signoff run`` was then run alone on that build and gave **SIGNOFF PASS**
-(30 passed), and ``make power-report-compact_lp`` compared its power
-with release 1.3's.
+ran the own checks, the port comparison and the age-out test, and gave
+**SIGNOFF PASS** (30 passed), and whose ``make power-report-compact_lp`` compared
+its power with release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -668,103 +666,108 @@ with release 1.3's.
      - Status
    * - Power on the workload
      - at most 40.2 mW
-     - 39.66 mW (release 1.3: 42.38 mW), 2.72 mW less, all of it in the cells
-     - sign-off power, run 24
+     - 40.08 mW (release 1.3: 42.38 mW)
+     - sign-off power, run 26
      - met
    * - Leakage at SS, 0.63 V, 100 C on the workload
      - no higher than release 1.3's
-     - 2.229 mW, of which 0.683 mW in the cells (release 1.3: 2.318 and 0.772)
-     - own leakage comparison, run 24
+     - 2.286 mW, of which 0.740 mW in the cells (release 1.3: 2.318 and 0.772)
+     - own leakage comparison, run 26
      - met
-   * - Drop-in replacement
-     - release 1.3's ports, pins, pin order and outline; the abstract equal to ``views/compact/isq.lef``
-     - every ``[frozen]`` item unchanged against release 1.3's final DEF; abstract equal
-     - sign-off frozen and rebuilt, run 24
+   * - Slot of release 1.3
+     - release 1.3's ports, signal pins, pin order and outline
+     - every ``[frozen]`` item unchanged against release 1.3's final DEF; the abstract is the level's own (``views/compact_lp/isq.lef``), with the new supply pins
+     - sign-off frozen and rebuilt, run 26
      - met
    * - Function
-     - release 1.3's at every port in every cycle
-     - 1,000,134 cycles compared with the throttle's RTL, 319 resets, every setting value, 0 mismatches; the self-test fails on a planted wrong enable
-     - own port comparison, run 24
+     - release 1.3's at every port in every cycle, with the age-out mend in both
+     - 1,000,081 cycles compared, 306 resets, every setting value, 0 mismatches; the self-test fails on a planted wrong enable
+     - own port comparison, run 26
+     - met
+   * - Age-out limit in traffic
+     - the specification's section "Pick"
+     - the five rounds of the age-out change test pass; all five fail on a copy without the mend
+     - ``make check-ageout``, ``make selftest-ageout``, sign-off bench (config run), run 26
      - met
    * - Equivalence
-     - the layout equals the power-patched RTL's synthesis
+     - the layout equals the patched RTL's synthesis
      - proved; ``rtl`` proved against the patched RTL
-     - sign-off equiv, rtl, run 24
+     - sign-off equiv, rtl, run 26
      - met
    * - Issue rate, latency, throttle rate
      - at least 4000 per 1000 cycles, at most 6 cycles; 240 to 250 groups at value 3
      - 4000; 5; 250
-     - bench, sign-off goals, run 24
+     - bench, sign-off goals, run 26
      - met
    * - Bench, coverage, mutants
      - twelve runs pass on the RTL and both netlists; 90% lines and branches; 26 of 30 and 14 of 20
      - pass; 100% and 100%; 29 of 30 and 19 of 20, release 1.0's two survivors, proved harmless on the patched copy
-     - sign-off bench, gatesim, coverage, mutants, run 24; ``make mutant-proofs``
+     - sign-off bench, gatesim, coverage, mutants, run 26; ``make mutant-proofs``
      - met
    * - Clock, mode func
      - 1176 ps at SS, 5% OCV, 35 ps setup uncertainty
-     - setup slack +65.8 ps (release 1.3: +58.5)
-     - sign-off slack, run 24
+     - setup slack +49.7 ps (release 1.3: +58.5); the age-out compare's paths +78.6 ps at the flow's extraction
+     - sign-off slack, run 26; ``make timing-ageout-compact_lp``
      - met
    * - Hold
      - SS and FF, 10 ps uncertainty
-     - +6.5 ps at FF (release 1.3: +12.3)
-     - sign-off slack, run 24
+     - +4.7 ps at FF (release 1.3: +12.3)
+     - sign-off slack, run 26
      - met
    * - Clock gates and tree
      - full scan; every new gate takes ``scan_en``
-     - 196 gates (100 new), 645 tree buffers (release 1.3: 665), 31,013 um of clock wire (27,690)
-     - own power report, run 24
+     - 196 gates (100 new), 752 tree buffers (release 1.3: 665), 32,753 um of clock wire (27,690)
+     - own power report, run 26
      - met
    * - Scan
      - full scan
-     - 8,533 of 8,533 flops in eight chains; every chain shifts
-     - own chain and scan shift checks, run 24
+     - 8,529 flops in eight chains (release 1.3: 8,533; the mend removes the four ``force_oldest`` flops); every chain shifts
+     - own chain and scan shift checks, run 26
      - met
    * - Spare cells
      - the same 54 groups and places, all free
      - 54 groups at their grid points, inputs tied, outputs open
-     - own spare cell check, run 24
+     - own spare cell check, run 26
      - met
    * - Static IR drop
-     - at most 3% per rail
-     - VDD 1.27%, VSS 1.64% at 39.66 mW
-     - sign-off ir, run 24
+     - at most 3% per rail, fed at the outer ends of the M6 and M7 straps
+     - VDD 2.48% (17.4 mV), VSS 2.48% (17.3 mV) at 40.08 mW; 3.76% and 3.55% with the west edge unfed
+     - sign-off ir, run 26
      - met
    * - Grid track share, SLVT share, layers
      - at most 30%; at most 25%; nothing above M7
-     - pass; 5.00% (3,857 cells, release 1.3: 5,510); no shape above M7
-     - own checks, run 24
+     - 27.52% on M6 and 27.48% on M7; 5.84% (4,582 cells); no shape above M7
+     - own checks, run 26
      - met
    * - Four-state reset
      - no control output unknown
      - none, patched RTL and netlist
-     - own reset check, run 24
+     - own reset check, run 26
      - met
    * - DRC, LVS, routing
      - as release 1.3
-     - none in 44 of 216 windows; clean
-     - sign-off drc, lvs, routing, run 24
+     - none in 44 of 216 windows, nor in two more draws of 44 (seeds 2 and 3); clean
+     - sign-off drc, lvs, routing, run 26
      - met
    * - Hand-off views
-     - rebuilt models equal the committed ones
-     - three models equal and each within 1 ps of the flat layout
-     - sign-off rebuilt, own model check, run 24
+     - rebuilt views equal the committed ones
+     - abstract and three models equal, each model within 1 ps of the flat layout
+     - sign-off rebuilt, own model check, run 26
      - met
    * - Wire length, cells
      -
-     - 721,405 um (release 1.3: 691,956 um); 77,203 placed cells, 10,326 um2 (75,612 and 10,349)
-     - sign-off, run 24
+     - 720,385 um (release 1.3: 691,956 um); 78,444 placed cells, 10,432 um2 (75,612 and 10,349), 5,174 hold buffers
+     - sign-off, run 26
      - measured
    * - Constraint audit, clock tree
      - sign-off clocks, sdc, constrained, exceptions
-     - all pass; clock-pin slew 33.0 ps at TT against 60 ps, latency 238 ps, skew 37.1 ps; the audit took about 155 minutes a mode
-     - sign-off, run 24
+     - all pass; clock-pin slew 32.9 ps at TT against 60 ps, latency 242 ps, skew 29.1 ps; the whole sign-off took 105 minutes, most of it in the audit
+     - sign-off, run 26
      - met
    * - Whole sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS, 30 passed; antenna, levels, faults and record not applicable; figures recorded
-     - ``signoff run signoff/isq_compact_lp.toml --record`` on run 24's build
+     - ``make signoff-compact-lp SIGNOFF_FLAGS=--record``, run 26
      - met
    * - Release bars
      - SIGNOFF PASS with ``--release``
@@ -772,8 +775,9 @@ with release 1.3's.
      - ``signoff run signoff/isq_compact_lp.toml --release``
      - open
 
-CI applies the three patches, validates the level's configuration and runs
-its lock, design and bench checks (the twelve runs on the power-patched RTL).
+CI applies the four patches, validates the level's configuration and runs
+its lock, design and bench checks (the twelve runs on the patched RTL, the
+config run with the age-out test).
 It leaves the level's coverage and mutants, the port comparison, synthesis,
 layout, timing, power and the leakage comparison, IR drop, DRC, LVS,
 equivalence, the frozen check, the views and the project's layout checks to
@@ -791,9 +795,13 @@ Commands
    * - ``make final-compact-lp``
      - Power recovery: the patches applied to copies of ``rtl/`` and ``tb/``, the level's synthesis, the workload's port dump, the stages under ``flow/settings_compact_lp.tcl`` with the workload's power priced, GDS and picture in ``build/compact_lp``
    * - ``make views-compact-lp``
-     - The level's views in ``build/compact_lp/views``, its abstract compared with ``views/compact/isq.lef``; ``make views-commit-compact_lp`` copies its models into ``views/compact_lp``
+     - The level's views in ``build/compact_lp/views``; ``make views-commit-compact_lp`` copies its abstract and models into ``views/compact_lp``
    * - ``make check-port-compare``, ``make selftest-port-compare``
-     - The port comparison with the throttle's RTL, and its self-test on a planted wrong enable
+     - The port comparison with the throttle's RTL carrying the age-out mend, and its self-test on a planted wrong enable
+   * - ``make check-ageout``, ``make selftest-ageout``, ``make timing-ageout-compact_lp``
+     - The age-out change test on the level's copies and on a copy without the mend, where every round must fail, and the setup paths of the age-out compare
+   * - ``make feed-points-isq_compact_lp``, ``make check-feed-points-isq_compact_lp``
+     - The feed points of the IR check at the outer strap ends, written from the layout into ``signoff/feed/``, and their check
    * - ``make power-compact_eco``, ``make power-report-compact_lp``
      - Release 1.3's sign-off power on its rebuilt layout, then both layouts' power by class, unit and register group, their clock wire, and their leakage at the slow corner, which may not rise
    * - ``make power-estimates-compact_lp``
@@ -806,16 +814,12 @@ Release
 
 Release 1.4 adds the power recovery to releases 1.0 to 1.3, which stay as
 they are. The folders ``rtl/`` and ``tb/`` and the throttle's patches are
-unchanged, run 24's clean checkout rebuilt releases 1.2's and 1.3's final
-DEFs byte for byte (5208abeb... and 097be0e4...), and ``make final
-final-7500`` in a clean checkout of commit 01017b0 rebuilt release 1.0's
-(8c5021c8...) and the grade's (32669dd1...). Shared stage scripts gained
-branches that only the level's settings or hook take (a die from the
-settings, a tree slew, power recovery after setup repair, the hook). The sign-off on run 24's build gave
-SIGNOFF PASS, 30 checks passed, with the figures of the table above, but
-``make signoff-compact-lp`` did not run to its end in one piece (the first
-start of its sign-off was stopped by the out-of-memory killer), and the
-release bars (``signoff run signoff/isq_compact_lp.toml --release``) were
-not run, since a run of their own takes about 2.7 hours. **Release 1.4 is
-not yet declared.** It needs one clean ``make signoff-compact-lp`` that
-matches the table and a release run on its build.
+unchanged, and run 26's clean checkout rebuilt releases 1.2's and 1.3's final
+DEFs byte for byte (5208abeb... and 097be0e4...), as run 25 did for release
+1.0's (8c5021c8...) and the grade's (32669dd1...). Shared stage scripts gained
+branches that only the level's settings or hook take. Run 26, one ``make
+signoff-compact-lp SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+085afc3, ran to its end in 136 minutes and gave SIGNOFF PASS with the figures
+of the table above. The release bars (``signoff run
+signoff/isq_compact_lp.toml --release``, a run of its own of about two
+hours) were not run, so **release 1.4 is not yet declared**.

@@ -462,12 +462,13 @@ effect a cycle early, the value read from the wrong payload bits, the
 throttle removed), and the throttle run failed on each. Those copies are not
 kept.
 
-On the power recovery the same twelve runs passed on the power-patched RTL,
-with 100% of lines and branches and 29 of 30 and 19 of 20 mutants caught (run
-23). The two survivors are again release 1.0's, the second now in an entry's
-gated state. ``make mutant-proofs`` passed on ``rtl/`` (3 minutes 36
-seconds), on the throttle's copy (2 minutes 56 seconds) and on the power
-recovery's copy (3 minutes 8 seconds): every proof was proven and every bad
-input refuted. A wrong enable planted by hand in entry 0's state gate of the
-mutated copy failed the state proof in 74 s. The same fault in entry 5 ran
-past the limit of 10 minutes without an answer and counts as not checked.
+On the power recovery the level's twelve runs, the age-out change test
+among them, passed on the patched RTL and both netlists, with 100% of lines
+and branches and 29 of 30 and 19 of 20 mutants caught (run 26). The two
+survivors are again release 1.0's, the second now in an entry's gated state.
+``make mutant-proofs`` passed on ``rtl/`` (3 minutes 36 seconds), on the
+throttle's copy (2 minutes 56 seconds) and on the level's copy with the
+age-out mend (run 26): every proof was proven and every bad input refuted. A
+wrong enable planted by hand in entry 0's state gate of the mutated copy
+failed the state proof in 74 s. The same fault in entry 5 ran past the limit
+of 10 minutes without an answer and counts as not checked.

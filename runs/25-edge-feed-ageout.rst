@@ -120,7 +120,7 @@ that the tie straps reach those rails.
    :header-rows: 1
 
    * - Trial
-     - M6 / M7 share
+     - M6 / M7 share (grid stage's count)
      - Global route
      - Flow setup / FF hold (ps)
      - VDD
@@ -144,7 +144,10 @@ that the tie straps reach those rails.
      - 2.48%
      - 2.39%
 
-g1's ``--only ir,frozen`` also passed the frozen check, so straps that reach
+The grid stage counts the straps' margin extensions against the core's
+length, so its shares lie above the project's grid check, which gives 27.52%
+on M6 and 27.48% on M7 for the kept grid (run 26). g1's ``--only ir,frozen``
+also passed the frozen check, so straps that reach
 the die's edges change no signal pin. The level keeps g2's grid, with the M6
 straps as supply pins as well. Its layout then left 2.8 ps of hold at the
 fast corner after routing, so the ECO stage repairs hold to 8 ps there (902

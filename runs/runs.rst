@@ -265,3 +265,23 @@ the latest run are in signoff.csv.
      - 0 (44 windows)
      - 77,203
      - 10,326
+   * - :doc:`25-edge-feed-ageout`
+     - 94dc7bb to 76bf46b
+     - edge feed: sign-off's IR of releases 1.0 to 1.3 fed at the outer strap ends (5.58 to 6.55%, all rebuilt byte for byte); the age-out mend and its test; two grid trials of the power recovery (2.48%/3.38%, then 2.48%/2.39%) and its kept layout, whose figures are the final stage's own timing and count, not sign-off's
+     - +34.2
+     - 0.0
+     - +9.7
+     - 0
+     - not run
+     - 78,444
+     - 10,432
+   * - :doc:`26-edge-feed-signoff`
+     - 085afc3
+     - power recovery with the age-out mend and the edge-fed grid from a clean checkout: make signoff-compact-lp to its end, SIGNOFF PASS, 30 passed, 40.083 mW, IR 2.48% on both rails at the edge feed
+     - +49.7
+     - 0.0
+     - +4.7
+     - 0
+     - 0 (44 windows, and two more draws)
+     - 78,444
+     - 10,432

@@ -59,15 +59,15 @@ isq_compact_eco,wire_length_um,691956
 isq_compact_lp,bench_issue_latency_cycles,5
 isq_compact_lp,bench_issue_per_kcycle,4000
 isq_compact_lp,bench_throttle_groups_per_kcycle,250
-isq_compact_lp,cell_area_um2,10325.7
+isq_compact_lp,cell_area_um2,10432.4
 isq_compact_lp,core_area_um2,18440.8
 isq_compact_lp,die_area_um2,19658.5
 isq_compact_lp,excepted_endpoints,0
 isq_compact_lp,exceptions,2
-isq_compact_lp,hold_slack_ns,0.006489
+isq_compact_lp,hold_slack_ns,0.004654
 isq_compact_lp,period_ns,1.176
-isq_compact_lp,power_mw,39.6605
-isq_compact_lp,setup_slack_ns,0.0658
-isq_compact_lp,synth_cells,57764
-isq_compact_lp,timed_endpoints,37926
-isq_compact_lp,wire_length_um,721405
+isq_compact_lp,power_mw,40.0833
+isq_compact_lp,setup_slack_ns,0.049683
+isq_compact_lp,synth_cells,58181
+isq_compact_lp,timed_endpoints,37910
+isq_compact_lp,wire_length_um,720385

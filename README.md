@@ -11,7 +11,8 @@ one flat level on ASAP7 with the metal stack cut to M1 to M7, at 850 MHz, in
 speed grade 7500 at 937.5 MHz, in the compact outline, a smaller die with
 spare cells, in the compact outline's metal revision, which adds a dispatch
 throttle made from those spare cells, and in the power recovery, release
-1.3's function laid out anew in the same slot at lower power.
+1.3's function laid out anew in the same slot at lower power, with the
+age-out limit mended and a grid fed at the die's edges.
 
 <img src="runs/isq_final.png" width="300" alt="Routed layout of isq">
 
@@ -64,40 +65,55 @@ Setup slack is in mode func at SS and hold slack at FF, both from sign-off on
 the extracted layout. Power is the block's power in sign-off's IR drop check,
 and it is an estimate because the macro powers are. The first run of a row is
 the level's whole sign-off and the second its release bars, and the commit is
-the clean checkout of the first. The [release notes](doc/release_notes.rst)
+the clean checkout of the first. Releases 1.0 to 1.3 signed off with the IR
+feed of their time; fed at the edges they miss the IR limit (see below). The [release notes](doc/release_notes.rst)
 give each later level's full table.
 
 | Level | Release | Clock | Die | Setup slack | Hold slack | Power | Verdict | Run | Commit |
 |---|---|---|---|---|---|---|---|---|---|
-| `isq` | 1.0 | 850 MHz (1176 ps) | 127.602 x 191.430 um (24,427 um2) | +58.1 ps | +7.0 ps | 42.5 mW | signed off, released | [09](runs/09-clean-signoff.rst), [10](runs/10-release.rst) | 20882d6 |
-| `isq_7500` | 1.1 | 937.5 MHz (1066 ps) | 127.602 x 191.430 um (24,427 um2) | +15.3 ps | +8.5 ps | 47.1 mW | signed off, released | [12](runs/12-grade-7500-eco.rst), [14](runs/14-release-1.1-bars.rst) | 4695cd9 |
-| `isq_compact` | 1.2 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +58.4 ps | +12.3 ps | 42.3 mW | signed off, released | [17](runs/17-compact-whole-signoff.rst), [18](runs/18-compact-release.rst) | 634b45a |
-| `isq_compact_eco` | 1.3 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +58.5 ps | +12.3 ps | 42.38 mW | signed off, released | [20](runs/20-throttle-signoff.rst), [21](runs/21-throttle-release.rst) | ddc8c42 |
-| `isq_compact_lp` | 1.4 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +65.8 ps | +6.5 ps | 39.66 mW | signed off, not yet released | [24](runs/24-power-signoff.rst) | 012edab |
+| `isq` | 1.0 | 850 MHz (1176 ps) | 127.602 x 191.430 um (24,427 um2) | +58.1 ps | +7.0 ps | 42.5 mW | released; not signed off at the edge feed | [09](runs/09-clean-signoff.rst), [10](runs/10-release.rst) | 20882d6 |
+| `isq_7500` | 1.1 | 937.5 MHz (1066 ps) | 127.602 x 191.430 um (24,427 um2) | +15.3 ps | +8.5 ps | 47.1 mW | released; not signed off at the edge feed | [12](runs/12-grade-7500-eco.rst), [14](runs/14-release-1.1-bars.rst) | 4695cd9 |
+| `isq_compact` | 1.2 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +58.4 ps | +12.3 ps | 42.3 mW | released; not signed off at the edge feed | [17](runs/17-compact-whole-signoff.rst), [18](runs/18-compact-release.rst) | 634b45a |
+| `isq_compact_eco` | 1.3 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +58.5 ps | +12.3 ps | 42.38 mW | released; not signed off at the edge feed | [20](runs/20-throttle-signoff.rst), [21](runs/21-throttle-release.rst) | ddc8c42 |
+| `isq_compact_lp` | 1.4 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +49.7 ps | +4.7 ps | 40.08 mW | signed off, not yet released | [26](runs/26-edge-feed-signoff.rst) | 085afc3 |
 
 ## Open items and known limits
 
-Nothing stands in `signoff/pending`. Releases 1.0 to 1.3 pass their release
-bars. Release 1.4 is not yet declared: its sign-off on run 24's build gave
-SIGNOFF PASS with every own check passing, but the sign-off ran apart from
-the `make signoff-compact-lp` that built it (see below), and its release
-bars were not run. These limits remain:
+`signoff/pending` lists the static IR drop of releases 1.0 to 1.3, which
+miss the limit of 3% when fed only at the outer ends of their M6 and M7
+straps, where the chip's grid can meet them (5.58% to 6.55%, run 25). Those
+releases also apply a new age-out limit a cycle late, or ignore a raised one
+while the age-out has fired. They are not rebuilt, so **releases 1.0 to 1.3
+are not signed off** under this checkout's configuration; the
+[release notes](doc/release_notes.rst) give both faults and each release's
+figures. Release 1.4 carries both mends and is signed off: run 26, one `make
+signoff-compact-lp SIGNOFF_FLAGS=--record` from a clean checkout of commit
+085afc3, gave SIGNOFF PASS with every own check passing, with the static IR
+drop at 2.48% on both rails fed at its edges. The figures of this README are
+those of run 26 and, for releases 1.0 to 1.3, of their own runs and run 25.
+These limits remain:
 
-* The power recovery's sign-off ran alone on run 24's build after the first
-  start, inside `make signoff-compact-lp`, was stopped by the out-of-memory
-  killer with other runs beside it; every step before it had passed.
+* Release 1.4's release bars (`signoff run signoff/isq_compact_lp.toml
+  --release`, about 2.7 hours in a run of its own) were not run, so release
+  1.4 is not declared.
+* Release 1.4's hold slack at the fast corner is +4.7 ps (release 1.3:
+  +12.3 ps) after the ECO stage repaired it to 8 ps by the flow's own
+  extraction, and hold inside a chip can read 4 to 6 ps worse than the block
+  alone. Its power, 40.08 mW, is 0.12 mW under the level's limit of 40.2 mW.
+* Release 1.4's IR figure needs the chip's grid to meet its straps on all
+  four edges. With the west edge, where rename lies, left unfed it drops
+  3.76% on VDD and 3.55% on VSS (run 26). Whatever the block leaves of the
+  3% is all that the chip's grid may drop up to the block's edges.
 * The power recovery's port comparison starts both RTL copies from X with
   `scan_en` at 0, so it does not see state that both leave unset, nor
-  shifting. Its hold slack at the fast corner is +6.5 ps, against +12.3 ps in
-  release 1.3, because its hold margin in repair is 10 ps.
-* The power figures rest on the workload alone and on the macros' estimates,
-  and the power estimates by which the level's settings were judged overstate
-  the logic (27.76 mW for release 1.3's cells, against sign-off's 24.41 mW),
-  so only their differences were used.
-
+  shifting.
+* The power figures rest on the workload alone and on the macros'
+  estimates, and the power estimates by which the level's settings were
+  judged overstate the logic (27.76 mW for release 1.3's cells, against
+  sign-off's 24.41 mW), so only their differences were used.
 * Grade 7500's constraint audit takes about four hours a mode (run 14); its
   patience is now 24. The compact outline's takes about two (runs 17, 18),
-  and the metal revision's about 2.5 with other runs beside it (runs 20, 21).
+  and the later levels' about 2.5.
 * The metal revision's patch is 78 spares, against the plan's estimate of
   about 50: the lane flops have only an inverted output, and a mapping onto
   NAND2, NOR2 and inverters needs the true value of most of them. The ECO
@@ -108,9 +124,6 @@ bars were not run. These limits remain:
   were clean, and three of 44 of 216 on the compact outline in run 17). The
   flow's deck on the whole die did not finish: it was stopped after 88
   minutes at 20 GB, before the metal and via rules.
-* The IR figure assumes that the chip lands its supply along the M7 straps.
-  Fed only at the strap ends, the block drops 11.05% on VDD and 10.28% on VSS
-  (run 08), which the integration notes give the chip team.
 * The register-file macros have typical timing views only (10% derate) and no
   layout; their timing, power and IR figures are estimates, and the GDS holds
   them as black boxes.
