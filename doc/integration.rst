@@ -999,7 +999,8 @@ build (run 21), which makes release 1.3. Those runs fed the IR check along
 the M7 straps. Fed at the outer strap ends, as every configuration now does,
 releases 1.0 to 1.3 miss the IR limit (run 25) and are listed in
 ``signoff/pending``. The power recovery signed off with that feed from a
-clean checkout of commit 085afc3 (run 26).
+clean checkout of commit 085afc3 (run 26) and passed its release bars on that
+build (run 27), which makes release 1.4.
 What the sign-off leaves out is listed here.
 
 These were never checked:

@@ -771,9 +771,9 @@ its power with release 1.3's.
      - met
    * - Release bars
      - SIGNOFF PASS with ``--release``
-     - not run
-     - ``signoff run signoff/isq_compact_lp.toml --release``
-     - open
+     - SIGNOFF PASS, 31 passed, figures equal to the record
+     - ``signoff run signoff/isq_compact_lp.toml --release`` on run 26's build, run 27
+     - met
 
 CI applies the four patches, validates the level's configuration and runs
 its lock, design and bench checks (the twelve runs on the patched RTL, the
@@ -820,6 +820,7 @@ DEFs byte for byte (5208abeb... and 097be0e4...), as run 25 did for release
 branches that only the level's settings or hook take. Run 26, one ``make
 signoff-compact-lp SIGNOFF_FLAGS=--record`` from a clean checkout of commit
 085afc3, ran to its end in 136 minutes and gave SIGNOFF PASS with the figures
-of the table above. The release bars (``signoff run
-signoff/isq_compact_lp.toml --release``, a run of its own of about two
-hours) were not run, so **release 1.4 is not yet declared**.
+of the table above. The release bars, ``signoff run
+signoff/isq_compact_lp.toml --release`` on run 26's build in a run of its
+own, gave SIGNOFF PASS, 31 passed (run 27). **Release 1.4 is declared**:
+commit 085afc3.

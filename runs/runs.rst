@@ -285,3 +285,13 @@ the latest run are in signoff.csv.
      - 0 (44 windows, and two more draws)
      - 78,444
      - 10,432
+   * - :doc:`27-release-1.4`
+     - 085afc3
+     - release bars of release 1.4 on run 26's build: SIGNOFF PASS, 31 passed, record 17 of 17
+     - +49.7
+     - 0.0
+     - +4.7
+     - 0
+     - 0 (44 windows)
+     - 78,444
+     - 10,432

@@ -75,7 +75,7 @@ give each later level's full table.
 | `isq_7500` | 1.1 | 937.5 MHz (1066 ps) | 127.602 x 191.430 um (24,427 um2) | +15.3 ps | +8.5 ps | 47.1 mW | released; not signed off at the edge feed | [12](runs/12-grade-7500-eco.rst), [14](runs/14-release-1.1-bars.rst) | 4695cd9 |
 | `isq_compact` | 1.2 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +58.4 ps | +12.3 ps | 42.3 mW | released; not signed off at the edge feed | [17](runs/17-compact-whole-signoff.rst), [18](runs/18-compact-release.rst) | 634b45a |
 | `isq_compact_eco` | 1.3 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +58.5 ps | +12.3 ps | 42.38 mW | released; not signed off at the edge feed | [20](runs/20-throttle-signoff.rst), [21](runs/21-throttle-release.rst) | ddc8c42 |
-| `isq_compact_lp` | 1.4 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +49.7 ps | +4.7 ps | 40.08 mW | signed off, not yet released | [26](runs/26-edge-feed-signoff.rst) | 085afc3 |
+| `isq_compact_lp` | 1.4 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +49.7 ps | +4.7 ps | 40.08 mW | signed off, released | [26](runs/26-edge-feed-signoff.rst), [27](runs/27-release-1.4.rst) | 085afc3 |
 
 ## Open items and known limits
 
@@ -89,13 +89,11 @@ are not signed off** under this checkout's configuration; the
 figures. Release 1.4 carries both mends and is signed off: run 26, one `make
 signoff-compact-lp SIGNOFF_FLAGS=--record` from a clean checkout of commit
 085afc3, gave SIGNOFF PASS with every own check passing, with the static IR
-drop at 2.48% on both rails fed at its edges. The figures of this README are
+drop at 2.48% on both rails fed at its edges, and its release bars passed on
+that build (run 27), so release 1.4 is declared. The figures of this README are
 those of run 26 and, for releases 1.0 to 1.3, of their own runs and run 25.
 These limits remain:
 
-* Release 1.4's release bars (`signoff run signoff/isq_compact_lp.toml
-  --release`, about 2.7 hours in a run of its own) were not run, so release
-  1.4 is not declared.
 * Release 1.4's hold slack at the fast corner is +4.7 ps (release 1.3:
   +12.3 ps) after the ECO stage repaired it to 8 ps by the flow's own
   extraction, and hold inside a chip can read 4 to 6 ps worse than the block
