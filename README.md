@@ -91,7 +91,8 @@ signoff-compact-lp SIGNOFF_FLAGS=--record` from a clean checkout of commit
 085afc3, gave SIGNOFF PASS with every own check passing, with the static IR
 drop at 2.48% on both rails fed at its edges, and its release bars passed on
 that build (run 27), so release 1.4 is declared. The figures of this README are
-those of run 26 and, for releases 1.0 to 1.3, of their own runs and run 25.
+those of runs 26 and 27 (commit 085afc3) and, for releases 1.0 to 1.3, of
+their own runs and run 25.
 These limits remain:
 
 * Release 1.4's hold slack at the fast corner is +4.7 ps (release 1.3:
