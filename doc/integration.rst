@@ -385,9 +385,8 @@ against a limit of 30% each.
 Static IR drop
 ~~~~~~~~~~~~~~
 
-The block's limit of 3% of the supply on each rail is its own share of the
-chip's budget, and the drop in your grid up to the block adds to it. Your
-grid has no layer above M7, so it can meet the block's straps only at the
+The limit of 3% of the supply on each rail covers your grid and the block
+together, since their drops add. Your grid has no layer above M7, so it can meet the block's straps only at the
 block's edges: continue your M7 straps into the block's M7 straps at the
 north and south edges, and your M6 straps into its M6 straps at the east and
 west edges. The block's sign-off feeds each net at one point on every outer
@@ -399,8 +398,9 @@ die's edges and are its supply pins, and its drop is given in its section
 below. That figure needs every edge fed. Rename lies against the west edge,
 but your M6 straps must still reach the block's M6 straps there: with the
 west ends left unfed, release 1.4 drops 3.76% on VDD and 3.55% on VSS
-(run 26). Because the drops of the levels add, whatever the block leaves of
-the 3% is what your grid may drop up to the block's edges. Releases 1.0 to 1.3 have release 1.0's grid, sized for a feed along
+(run 26).
+
+Releases 1.0 to 1.3 have release 1.0's grid, sized for a feed along
 the M7 straps, whose M6 straps stop short of the core's east and west edges.
 Fed at the outer strap ends, they drop 5.6% to 6.6% (the release notes,
 "Faults of releases 1.0 to 1.3", give each release's figure), so they miss

@@ -512,17 +512,16 @@ macros' Liberty views also charge about 4.6 mW of clock energy a macro, which
 is not part of those estimates, so the analysis reads a copy of the views
 without it, made at build time.
 
-The limit of 3% of the supply on each rail is the block's own share of the
-chip's supply budget, since the drops of the levels of a hierarchy add. The
-chip has no layer above M7, so its grid can meet the block's straps only at
+The limit of 3% of the supply on each rail covers the chip's grid and the
+block together, since their drops add. The chip has no layer above M7, so its grid can meet the block's straps only at
 the block's edges, where they continue into the chip's grid: the M7 straps at
 the north and south edges and the M6 straps at the east and west edges. The
 analysis feeds each net at one point on every outer end of its M6 and M7
 straps and at no other place. ``scripts/edge_feed.tcl`` writes the points from
 the final layout into ``signoff/feed/``, which each level's sign-off
 configuration includes, and ``make check-feed-points-LEVEL`` fails when the
-committed points are not those of the layout. The drop in the chip's grid up
-to the block's edges is the chip's share.
+committed points are not those of the layout. The chip's grid may drop what
+the block leaves of the 3% up to the block's edges.
 
 Fed at the edges, the current of the middle of the die flows along the
 straps to the edges, so the drop is set by the straps' metal, not by the

@@ -50,7 +50,7 @@ M7 straps, where the chip's grid can meet them, it misses the IR limit (run
 | Routing layers | M1 to M7, nothing above | no shape on M8, M9, V7, V8, V9 or Pad | own GDS layer check, sign-off routing, run 09 | met |
 | Grid track share | at most 30% on M6 and M7 | 10.19% and 16.41% | own grid check, run 09 | met |
 | SLVT share | at most 25% of cells | 8.89% | own SLVT check, run 09 | met |
-| Static IR drop | at most 3% per rail, the block's share, fed at the outer ends of its M6 and M7 straps | VDD 5.93%, VSS 5.58% at 42.5 mW (macro powers are estimates) | sign-off ir, run 25 | missed |
+| Static IR drop | at most 3% per rail, shared with the chip's grid, fed at the outer ends of its M6 and M7 straps | VDD 5.93%, VSS 5.58% at 42.5 mW (macro powers are estimates) | sign-off ir, run 25 | missed |
 | DRC | no class beyond a stock block's | none in 52 of 260 windows; none in two more draws (run 08) | sign-off drc, run 09 | met |
 | LVS, routing, antennas | clean | clean, 0 router markers; the kit has no antenna rules | sign-off lvs, routing, run 09 | met |
 | Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 100% and 100%; 29 of 30 and 19 of 20, the two survivors proved harmless | sign-off, run 09; `make mutant-proofs` | met |
