@@ -6,19 +6,37 @@ set output $::env(FEED_OUTPUT)
 read_db $block_db
 set block [ord::get_db_block]
 
-# Find the outer ends of the M6 and M7 straps. The chip has no layer above
-# M7, so its grid meets the block only where the M7 straps end at the north
-# and south edges and the M6 straps at the east and west edges. Each end is fed
-# at a point just inside the strap, because a source must lie on the net's
-# wires. An end counts as outer when it lies within half a micron of the
-# net's outermost end on that layer and side.
+# Find the outer ends of the straps on the layers of the block's supply pins.
+# The chip has no layer above M7, so its grid meets the block only at the pins,
+# where they reach the die's edges: an M7 strap at the north and south edges,
+# an M6 strap at the east and west edges. A strap on a layer without pins
+# cannot be fed. Each end is fed at a point just inside the strap, because a
+# source must lie on the net's wires and on one of its pins. An end counts as
+# outer when it lies within half a micron of the net's outermost end on that
+# layer and side.
 set core [$block getCoreArea]
 set tolerance [ord::microns_to_dbu 0.5]
 set inset 0.35
 set tables {}
 foreach net_name {VDD VSS} {
-    set boxes [dict create M6 {} M7 {}]
-    foreach wire [[$block findNet $net_name] getSWires] {
+    set net [$block findNet $net_name]
+    set pins [dict create]
+    foreach term [$net getBTerms] {
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                dict lappend pins [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set pin_layers [lsort [dict keys $pins]]
+    if {[llength $pin_layers] == 0} { fail "$net_name has no pin in $block_db" }
+    foreach layer $pin_layers {
+        if {$layer ni {M6 M7}} { fail "$net_name has a pin on $layer, where the chip's grid cannot meet it" }
+    }
+    log "$net_name: supply pins on [join $pin_layers {, }]"
+    set boxes [dict create]
+    foreach layer $pin_layers { dict set boxes $layer {} }
+    foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia]} continue
             set layer [[$box getTechLayer] getName]
@@ -28,7 +46,7 @@ foreach net_name {VDD VSS} {
         }
     }
     set points {}
-    foreach layer {M6 M7} {
+    foreach layer $pin_layers {
         set shapes [dict get $boxes $layer]
         if {[llength $shapes] == 0} { fail "no $layer strap on $net_name in $block_db" }
         if {$layer eq "M7"} {
@@ -51,6 +69,18 @@ foreach net_name {VDD VSS} {
                 if {$high - $x1 <= $tolerance} { lappend points [list M6 [expr {[microns $x1] - $inset}] $y]; incr ends }
             }
         }
+        foreach point [lrange $points end-[expr {$ends - 1}] end] {
+            lassign $point point_layer x y
+            set x [ord::microns_to_dbu $x]
+            set y [ord::microns_to_dbu $y]
+            set on_pin 0
+            foreach pin [dict get $pins $layer] {
+                lassign $pin x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set on_pin 1 }
+            }
+            if {!$on_pin} { fail "$net_name: the $layer strap end at [lrange $point 1 2] is on no supply pin" }
+        }
+        if {$ends == 0} { fail "$net_name: no outer $layer strap end" }
         if {$layer eq "M7"} {
             set inside [format "%.3f and %.3f um inside the core's south and north edges" \
                 [microns [expr {$low - [$core yMin]}]] [microns [expr {[$core yMax] - $high}]]]

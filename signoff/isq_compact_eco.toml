@@ -129,11 +129,11 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
 # Static IR drop, fed only where the chip's grid can meet the block: the
-# chip has no layer above M7, so it joins the M7 straps at the north and south
-# edges and the M6 straps at the east and west edges. The feed points, one at
-# each outer strap end, are written from the final layout into
-# signoff/feed/ (make feed-points-LEVEL), and make check-feed-points-LEVEL
-# holds them to the layout.
+# chip has no layer above M7, so it joins the block's supply pins where they
+# reach the die's edges, M7 pins at the north and south edges and M6 pins at
+# the east and west edges. The feed points, one at each outer end of a pin
+# strap, are written from the final layout into signoff/feed/ (make
+# feed-points-LEVEL), and make check-feed-points-LEVEL holds them to the layout.
 [power]
 mode = "func"
 
