@@ -46,6 +46,15 @@ proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+proc middle {points} {
+    set x 0
+    set y 0
+    foreach p $points {
+        set x [expr {$x + [lindex $p 0]}]
+        set y [expr {$y + [lindex $p 1]}]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
 
 # Record the connections ahead of the change, and let the global router
 # follow the nets that change
@@ -222,6 +231,7 @@ lappend used [list [$and_inverter getName] [$and_inverter getName] INVx1_ASAP7_7
 # Copy the gates in order from the leaves, each onto the nearest free spare of
 # its kind to the cells that it joins
 set pending $gates
+set order {}
 while {[llength $pending]} {
     set next {}
     set progress 0
@@ -244,24 +254,54 @@ while {[llength $pending]} {
             continue
         }
         if {[info exists load_point($output)]} { lappend points $load_point($output) }
-        set x 0
-        set y 0
-        foreach p $points {
-            set x [expr {$x + [lindex $p 0]}]
-            set y [expr {$y + [lindex $p 1]}]
-        }
-        set target [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-        set spare [take_spare $master $target]
-        foreach {term net_name} $inputs {
-            move_pin [pin $spare $term] [patch_net $net_name]
-        }
-        move_pin [pin $spare Y] [patch_net $output]
-        set point($output) [centre $spare]
-        lappend used [list [$spare getName] [$spare getName] $master "gate $name of the cones"]
+        set target [middle $points]
+        set spare_of($name) [take_spare $master $target]
+        set gate_of($name) [list $master $inputs $output]
+        set point($output) [centre $spare_of($name)]
+        lappend order $name
         incr progress
     }
     if {!$progress} { fail "[llength $next] gates wait on inputs that nothing drives" }
     set pending $next
+}
+
+# Where the settings ask for it, move each gate in turn to the free spare of
+# its kind nearest to the middle of its drivers and loads, since a gate taken
+# early from the leaves' side does not see its loads
+set loads [dict create]
+foreach name $order {
+    foreach {term net_name} [lindex $gate_of($name) 1] { dict lappend loads $net_name $name }
+}
+for {set pass 1} {$pass <= $::throttle_gate_passes} {incr pass} {
+    set moved 0
+    foreach name $order {
+        lassign $gate_of($name) master inputs output
+        set points {}
+        foreach {term net_name} $inputs { lappend points $point($net_name) }
+        if {[dict exists $loads $output]} {
+            foreach load [dict get $loads $output] { lappend points [centre $spare_of($load)] }
+        }
+        if {[info exists load_point($output)]} { lappend points $load_point($output) }
+        dict lappend free $master $spare_of($name)
+        set spare [take_spare $master [middle $points]]
+        if {$spare ne $spare_of($name)} {
+            set spare_of($name) $spare
+            set point($output) [centre $spare]
+            incr moved
+        }
+    }
+    log "gate pass $pass: $moved of [llength $order] gates moved"
+}
+
+# Connect the gates' spares
+foreach name $order {
+    lassign $gate_of($name) master inputs output
+    set spare $spare_of($name)
+    foreach {term net_name} $inputs {
+        move_pin [pin $spare $term] [patch_net $net_name]
+    }
+    move_pin [pin $spare Y] [patch_net $output]
+    lappend used [list [$spare getName] [$spare getName] $master "gate $name of the cones"]
 }
 
 # Stitch the new flops into the chain link nearest to them: the link's load
