@@ -271,10 +271,10 @@ early: $(FLOW)/place.odb
 # placement with its checks, the equivalence of that netlist with the RTL, the
 # early sign-off of its constraints and taps, the checks' self-tests, and the
 # early checks of the grade and of the compact outline, and the function
-# checks of the metal revision and of the power recovery
+# checks of the metal revision, of the power recovery and of the age-out fix
 .PHONY: ci ci-function ci-early ci-$(GRADE)
 ci: ci-function flow-ci equiv-ci equiv-selftest ci-early selftest-checks selftest-feed-points ci-$(GRADE) ci-compact \
-	ci-compact_eco ci-compact_lp
+	ci-compact_eco ci-compact_lp ci-$(FIX)
 
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
@@ -1046,6 +1046,150 @@ selftest-feed-points:
 	    || { echo "selftest feed points: ERROR the point was not moved"; exit 2; }
 	$(EXPECT_FAIL) --check "feed points" -- $(MAKE) --no-print-directory compare-feed-points \
 	    FEED_BUILT=$(FEED_BUILD)/selftest/moved.toml FEED_COMMITTED=signoff/feed/$(TOP).toml
+
+# Age-out fix of releases 1.0 to 1.3. Each release is laid out again by its
+# own targets in a copy of the project whose rtl/ and tb/ carry the fix, so
+# that rtl/, tb/ and the releases' scripts stay as they built them. In the
+# copy, release 1.3's targets apply the throttle's patches on top, as they do
+# here. The copy builds in its own build folder, below this one.
+FIX := fix
+FIX_TREE := $(BUILD)/$(FIX)
+FIX_PATCHES := eco/ageout_rtl.patch eco/ageout_bench_base.patch eco/ageout_throttle_settings.patch
+FIX_FILES := $(wildcard $(shell git ls-files --cached --others --exclude-standard 2>/dev/null))
+FIX_MAKE = $(MAKE) --no-print-directory -C $(FIX_TREE) THREADS=$(THREADS)
+FIX_RTL := $(patsubst rtl/%,$(FIX_TREE)/rtl/%,$(RTL))
+FIX_BENCH := $(patsubst tb/%,$(FIX_TREE)/tb/%,$(sort $(wildcard tb/*.sv)))
+FIX_ECO_RTL := $(patsubst rtl/%,$(FIX_TREE)/$(ECO_BUILD)/rtl/%,$(RTL))
+FIX_ECO_BENCH = $(AGEOUT_BENCH_ORDER:%=$(FIX_TREE)/$(ECO_BUILD)/tb/%.sv)
+
+# Copy the project's files and apply the fix
+.PHONY: tree-$(FIX)
+tree-$(FIX): $(FIX_TREE)/tree.done
+
+$(FIX_TREE)/tree.sum: $(FIX_FILES) $(FIX_PATCHES) FORCE
+	$(stamp)
+
+# The copy is made in a staging folder, and only the files whose content
+# differs are written into it, so that a run that reads the copy is not
+# disturbed by a change elsewhere in the project.
+$(FIX_TREE)/tree.done: $(FIX_TREE)/tree.sum
+	$(if $(FIX_FILES),,$(error the copy for the age-out fix needs git to list the project's files))
+	rm -rf $(FIX_TREE)/staging
+	mkdir -p $(FIX_TREE)/staging
+	@echo "sources: copying $(words $(FIX_FILES)) files of the project"
+	@tar -cf - $(FIX_FILES) | tar -xf - -C $(FIX_TREE)/staging
+	@for patch in $(FIX_PATCHES); do \
+	    echo "sources: applying $$patch to the copy"; \
+	    patch -p1 --no-backup-if-mismatch -s -d $(FIX_TREE)/staging < $$patch || exit 1; \
+	done
+	@cd $(FIX_TREE)/staging && find . -type f | sort > ../staging.list && while read -r file; do \
+	    cmp -s "$$file" "../$$file" || { mkdir -p "../$$(dirname "$$file")"; cp -p "$$file" "../$$file"; echo "sources: $${file#./}"; }; \
+	done < ../staging.list
+	@cd $(FIX_TREE) && find . -path ./build -prune -o -path ./staging -prune -o -type f -print | sort \
+	    | comm -23 - staging.list | grep -v -x -e ./tree.sum -e ./tree.done -e ./staging.list \
+	    | while read -r file; do rm -f "$$file"; echo "sources: removed $${file#./}"; done || true
+	rm -rf $(FIX_TREE)/staging
+	@touch $@
+
+$(FIX_RTL) $(FIX_BENCH): $(FIX_TREE)/tree.done
+
+# Any file of the copy's build is made by the copy's own targets
+$(FIX_TREE)/$(BUILD)/%: $(FIX_TREE)/tree.done FORCE
+	+$(FIX_MAKE) $(BUILD)/$*
+
+# One level of the fix: $(1) level, $(2) suffix of the release's targets, $(3)
+# the release's final folder in the copy, $(4) its settings
+define fix_level
+.PHONY: final-$(1) views-$(1) layout-checks-$(1) timing-ageout-$(1) signoff-$(1) signoff-slack-$(1)
+final-$(1): $(FIX_TREE)/tree.done
+	+$(FIX_MAKE) final$(2)
+
+views-$(1): $(FIX_TREE)/tree.done
+	+$(FIX_MAKE) views$(2)
+
+layout-checks-$(1): $(FIX_TREE)/tree.done
+	+$(FIX_MAKE) layout-checks$(2)
+
+timing-ageout-$(1): export FLOW_SETTINGS := $(4)
+timing-ageout-$(1): export AGEOUT_TIMING_DB := $(FIX_TREE)/$(3)/final
+timing-ageout-$(1): $(FIX_TREE)/$(3)/final.odb $(FIX_TREE)/$(3)/final.spef
+	$$(call run_script,scripts/ageout_timing.tcl,$(FIX_TREE)/timing/$(1)_ageout.log)
+
+$$(eval $$(call feed_points,$(1),$(FIX_TREE)/$(3)/final.odb))
+endef
+
+$(eval $(call fix_level,$(TOP)_$(FIX),,$(FLOW),flow/settings.tcl))
+$(eval $(call fix_level,$(TOP)_$(GRADE)_$(FIX),-$(GRADE),$(GRADE_FLOW),$(GRADE_SETTINGS)))
+$(eval $(call fix_level,$(TOP)_$(COMPACT)_$(FIX),-$(COMPACT),$(COMPACT_FLOW),$(COMPACT_SETTINGS)))
+$(eval $(call fix_level,$(TOP)_$(ECO)_$(FIX),-$(ECO),$(ECO_FLOW),$(ECO_SETTINGS)))
+
+# The age-out test on the fixed RTL of releases 1.0 to 1.2, which share it,
+# and of release 1.3, and its self-test on each without the fix
+FIX_AGEOUT_BUILD := $(FIX_TREE)/ageout
+.PHONY: check-ageout-$(FIX) selftest-ageout-$(FIX)
+check-ageout-$(FIX): $(FIX_RTL) $(FIX_BENCH) $(FIX_TREE)/$(ECO_BUILD)/sources.done
+	$(MAKE) --no-print-directory check-ageout AGEOUT_RTL="$(FIX_RTL)" \
+	    AGEOUT_BENCH="$(AGEOUT_BENCH_ORDER:%=$(FIX_TREE)/tb/%.sv)" \
+	    AGEOUT_RUN=$(FIX_AGEOUT_BUILD)/check
+	$(MAKE) --no-print-directory check-ageout AGEOUT_RTL="$(FIX_ECO_RTL)" AGEOUT_BENCH="$(FIX_ECO_BENCH)" \
+	    AGEOUT_RUN=$(FIX_AGEOUT_BUILD)/check_$(ECO)
+
+selftest-ageout-$(FIX):
+	$(MAKE) --no-print-directory selftest-ageout AGEOUT_UNMENDED_PATCHES="eco/ageout_bench_base.patch" \
+	    AGEOUT_BUILD=$(FIX_AGEOUT_BUILD)/release
+	$(MAKE) --no-print-directory selftest-ageout \
+	    AGEOUT_UNMENDED_PATCHES="eco/ageout_bench_base.patch $(ECO_PATCHES)" \
+	    AGEOUT_BUILD=$(FIX_AGEOUT_BUILD)/release_$(ECO)
+
+# Sign-off of one level of the fix: $(1) level, $(2) suffix of the release's
+# targets, $(3) the release's final folder in the copy, $(4) the layout at
+# which its frozen check starts
+FIX_SIGNOFF_COMMON := $(MACRO_POWER_VIEWS) check-ageout-$(FIX) selftest-ageout-$(FIX)
+
+define fix_signoff
+signoff-$(1): layout-checks-$(1) views-$(1) check-feed-points-$(1) timing-ageout-$(1) $(FIX_SIGNOFF_COMMON) \
+	$(FIX_TREE)/$(3)/final.def $(FIX_TREE)/$(3)/final.gds $(4)
+	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/full-$(1) $(SIGNOFF_FLAGS)
+
+signoff-slack-$(1): $(FIX_TREE)/$(3)/final.def $(FIX_TREE)/$(3)/final.gds $(MACRO_POWER_VIEWS)
+	signoff run signoff/$(1).toml -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/slack-$(1)
+endef
+
+$(eval $(call fix_signoff,$(TOP)_$(FIX),,$(FLOW),$(FLOW)/final.def))
+$(eval $(call fix_signoff,$(TOP)_$(GRADE)_$(FIX),-$(GRADE),$(GRADE_FLOW),$(GRADE_FLOW)/final.def))
+$(eval $(call fix_signoff,$(TOP)_$(COMPACT)_$(FIX),-$(COMPACT),$(COMPACT_FLOW),$(COMPACT_FLOW)/final.def))
+$(eval $(call fix_signoff,$(TOP)_$(ECO)_$(FIX),-$(ECO),$(ECO_FLOW),$(FIX_TREE)/$(COMPACT_FLOW)/final.def))
+
+# The fix's timing models, for committing. Each abstract must equal the
+# release's, since no pin or obstruction moves.
+FIX_VIEW_FOLDERS := $(VIEWS):views:$(FIX) $(GRADE_VIEWS):views:$(GRADE)_$(FIX) \
+	$(COMPACT_VIEWS):views/$(COMPACT):$(COMPACT)_$(FIX) $(ECO_VIEWS):views/$(COMPACT):$(ECO)_$(FIX)
+
+.PHONY: views-commit-$(FIX)
+views-commit-$(FIX): views-$(TOP)_$(FIX) views-$(TOP)_$(GRADE)_$(FIX) views-$(TOP)_$(COMPACT)_$(FIX) \
+	views-$(TOP)_$(ECO)_$(FIX)
+	@for entry in $(FIX_VIEW_FOLDERS); do \
+	    IFS=: read -r built abstract folder <<< "$$entry"; \
+	    cmp -s $(FIX_TREE)/$$built/$(TOP).lef $$abstract/$(TOP).lef \
+	        || { echo "views: FAIL $(FIX_TREE)/$$built/$(TOP).lef differs from $$abstract/$(TOP).lef"; exit 1; }; \
+	    mkdir -p views/$$folder; \
+	    cp $(VIEW_CORNERS:%=$(FIX_TREE)/$$built/$(TOP)_%.lib) views/$$folder/; \
+	    echo "views: $$folder from $(FIX_TREE)/$$built"; \
+	done
+
+# Continuous integration of the fix: the copy, the levels' configurations,
+# the age-out test and its self-test, and the function checks of the fixed
+# RTL and bench of releases 1.0 and 1.3. Their layouts, timing and views are
+# left to make signoff-LEVEL.
+.PHONY: ci-$(FIX)
+ci-$(FIX): check-ageout-$(FIX) selftest-ageout-$(FIX) $(FIX_RTL) $(FIX_BENCH) $(FIX_TREE)/$(ECO_BUILD)/sources.done
+	for level in $(TOP)_$(FIX) $(TOP)_$(GRADE)_$(FIX) $(TOP)_$(COMPACT)_$(FIX) $(TOP)_$(ECO)_$(FIX); do \
+	    signoff validate signoff/$$level.toml || exit 1; \
+	done
+	signoff run signoff/$(TOP)_$(FIX).toml -j $(THREADS) --only lock,design,bench \
+	    --out $(BUILD)/signoff/ci-function-$(TOP)_$(FIX)
+	signoff run signoff/$(TOP)_$(ECO)_$(FIX).toml -j $(THREADS) --only lock,design,bench \
+	    --out $(BUILD)/signoff/ci-function-$(TOP)_$(ECO)_$(FIX)
 
 # Port comparison of the power-patched RTL with the throttle-patched RTL. Both
 # carry the age-out mend, so that only the power patch differs between them.
