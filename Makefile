@@ -274,7 +274,7 @@ early: $(FLOW)/place.odb
 # checks of the metal revision, of the power recovery and of the age-out fix
 .PHONY: ci ci-function ci-early ci-$(GRADE)
 ci: ci-function flow-ci equiv-ci equiv-selftest ci-early selftest-checks selftest-feed-points ci-$(GRADE) ci-compact \
-	ci-compact_eco ci-compact_lp ci-$(FIX)
+	ci-compact_eco ci-compact_lp ci-fix
 
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function

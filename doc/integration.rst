@@ -400,11 +400,13 @@ but your M6 straps must still reach the block's M6 straps there: with the
 west ends left unfed, release 1.4 drops 3.76% on VDD and 3.55% on VSS
 (run 26).
 
-Releases 1.0 to 1.3 have release 1.0's grid, sized for a feed along
-the M7 straps, whose M6 straps stop short of the core's east and west edges.
-Fed at the outer strap ends, they drop 5.6% to 6.6% (the release notes,
-"Faults of releases 1.0 to 1.3", give each release's figure), so they miss
-the limit by about a factor of two.
+Releases 1.0 to 1.3 and their age-out fixes, releases 1.0.1 to 1.3.1, have
+release 1.0's grid, sized for a feed along the M7 straps. Their supply pins
+are the M7 straps alone, and their M6 straps stop short of the core's east
+and west edges, so your grid meets them only at the north and south ends of
+the M7 straps. Fed there, they drop 9.4% to 12.7% (the release notes, "Static
+IR drop of releases 1.0 to 1.3", give each release's figure), so they miss
+the limit by three to four times.
 
 Reduced metal stack
 -------------------
@@ -647,8 +649,9 @@ slow corner and +8.5 ps of hold slack at the fast corner, and 10 ns in mode
 ``shift`` with +5.72 ns (run 12). Its clock tree is release 1.0's, and the
 clock insertion check reads the same arrivals within 0.3 ps (a mean of
 231.0 ps at the flops at the slow corner). The workload draws 47.1 mW at
-937.5 MHz with the macros at 2.21 and 1.11 mW, and the static drop is 1.51%
-on VDD and 1.17% on VSS under the same feed as release 1.0. The port
+937.5 MHz with the macros at 2.21 and 1.11 mW, and the static drop is
+12.21% on VDD and 11.35% on VSS fed at the ends of its M7 pins (run 28). The
+port
 budgets, scan chains, reset and supply are as described above for release
 1.0.
 
@@ -797,9 +800,9 @@ To use a spare, you cut its input from the tie net, connect its pins, and
 route the changed nets on the existing layers.
 
 The derivative's timing and power figures are in its section of the release
-notes, with the run that gave them. Fed at the outer ends of its M6 and M7
-straps, it drops 5.89% on VDD and 5.88% on VSS (run 25), against 5.93% and
-5.58% for release 1.0.
+notes, with the run that gave them. Fed at the ends of its M7 supply pins,
+it drops 9.45% on VDD and 9.65% on VSS (run 28), against 11.05% and 10.28%
+for release 1.0.
 
 Metal revision: dispatch throttle
 ---------------------------------
@@ -985,6 +988,52 @@ flops. The chains are stitched anew by place, so their order differs from
 release 1.3's. The spare groups stand where release 1.2 placed them, all
 free, with the same cells as in release 1.2.
 
+Age-out fix: releases 1.0.1 to 1.3.1
+------------------------------------
+
+Releases 1.0.1, 1.1.1, 1.2.1 and 1.3.1 replace releases 1.0, 1.1, 1.2 and
+1.3, each in the same slot. Each applies the age-out limit as the interface
+states and otherwise has its release's function, ports, pins, pin order,
+outline, clock, modes, port budgets, reset, settings and grid, so you take
+it under its release's abstract and change nothing in the chip's floorplan,
+pin assignment or grid. Its cells, clock tree, wires, parasitics and timing
+models are its own, so time the chip again with its models. Release 1.3.1
+has release 1.3's throttle, made in metal from release 1.2.1's spare cells,
+and 84 of those spares carry logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Release
+     - Abstract
+     - Timing models
+     - Other views
+   * - 1.0.1
+     - ``views/isq.lef``
+     - ``views/fix/isq_slow.lib``, ``isq_typical.lib``, ``isq_fast.lib``
+     - ``build/fix/build/views/``
+   * - 1.1.1
+     - ``views/isq.lef``
+     - ``views/7500_fix/``, the same three corners
+     - ``build/fix/build/7500/views/``
+   * - 1.2.1
+     - ``views/compact/isq.lef``
+     - ``views/compact_fix/``, the same three corners
+     - ``build/fix/build/compact/views/``
+   * - 1.3.1
+     - ``views/compact/isq.lef``
+     - ``views/compact_eco_fix/``, the same three corners
+     - ``build/fix/build/compact_eco/views/``
+
+The other views are the GDS, netlist, parasitics of each corner and
+constraints of each mode, named as for the releases. ``make views-isq_fix``
+and the same target of each level write them, and ``make views-commit-fix``
+fails if an abstract differs from its release's. The scan chains hold 8,525
+flops in releases 1.0.1 to 1.2.1 and 8,529 in release 1.3.1, four fewer than
+their releases, and are stitched anew by place. Their IR drop is given in
+"Static IR drop" above.
+
 What was not checked
 --------------------
 
@@ -996,11 +1045,12 @@ checkout of commit 634b45a (run 17) and passed its release bars on that build
 (run 18), which makes release 1.2. The metal revision signed off from a
 clean checkout of commit ddc8c42 (run 20) and passed its release bars on that
 build (run 21), which makes release 1.3. Those runs fed the IR check along
-the M7 straps. Fed at the outer strap ends, as every configuration now does,
-releases 1.0 to 1.3 miss the IR limit (run 25) and are listed in
-``signoff/pending``. The power recovery signed off with that feed from a
-clean checkout of commit 085afc3 (run 26) and passed its release bars on that
-build (run 27), which makes release 1.4.
+the M7 straps. Fed only at the ends of their supply pins, as every
+configuration now does, releases 1.0 to 1.3 and releases 1.0.1 to 1.3.1
+miss the IR limit (runs 28 and 29) and are listed in ``signoff/pending``. The
+power recovery signed off with the edge feed from a clean checkout of commit
+085afc3 (run 26) and passed its release bars on that build (run 27), which
+makes release 1.4.
 What the sign-off leaves out is listed here.
 
 These were never checked:
@@ -1033,7 +1083,8 @@ These were never checked:
   scan outputs left out, the shift simulation was run on all eight chains,
   and no test patterns were generated.
 * Your grid up to the block's edges. The IR figure starts at the feed points
-  on the outer strap ends, as if your grid held them at the supply.
+  on the outer ends of the supply pins' straps, as if your grid held them at
+  the supply.
 * For release 1.4, any activity but the workload's. Its power and its
   leakage at the slow corner were measured on the workload alone, and the
   macros' leakage is their typical figure at every corner. The port

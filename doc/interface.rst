@@ -140,12 +140,11 @@ Dispatch
   with a destination for each port in a group, sends a configuration packet in
   a group of its own, and follows the reuse rule of the specification.
 
-Dispatch throttle (releases 1.3 and 1.4)
+Dispatch throttle (releases 1.3, 1.3.1 and 1.4)
   A two-bit phase counter is 0 in every cycle that follows a cycle with
   ``rst_n`` = 0 and counts up by one, modulo 4, in every other cycle. The
-  phase of cycle *t* + 1 is the counter's value in cycle *t*. In releases 1.3
-  and 1.4,
-  ``disp_ready`` is 1 in cycle *t* + 1 if and only if the two conditions
+  phase of cycle *t* + 1 is the counter's value in cycle *t*. In releases 1.3,
+  1.3.1 and 1.4, ``disp_ready`` is 1 in cycle *t* + 1 if and only if the two conditions
   above hold and the throttle value held in cycle *t* allows the phase of
   cycle *t* + 1 (register 6). The first cycle in which ``disp_ready`` can be
   1 after a reset has phase 0.
@@ -225,19 +224,17 @@ cycle after the packet's D1 cycle.
      - 2
      - 0
      - Phases in which ``disp_ready`` may be 1: 0 all, 1 phases 0 to 2, 2
-       phases 0 and 2, 3 phase 0 alone. Releases 1.3 and 1.4 only.
+       phases 0 and 2, 3 phase 0 alone. Releases 1.3, 1.3.1 and 1.4 only.
 
-Register 6 exists only in release 1.3, the metal revision of the compact
-outline, and in release 1.4, its power recovery. Releases 1.0, 1.1 and 1.2
-ignore it like any number not listed. In releases 1.3 and 1.4 the dispatch
-handshake has one more condition, given below. Release 1.4 has release 1.3's
-ports, settings and handshakes. It follows the rule for a configuration
-packet in mid-traffic below for the age-out limit too, which releases 1.0 to
-1.3 apply a cycle late, or not at all while a port picks as under *oldest
-first* (see their release notes). Apart from that, release 1.4 behaves as
-release 1.3 cycle for cycle: its new clock gates hold only state that no port
-shows, and a comparison of the two RTL copies, both with the age-out mend,
-at every output in every cycle checks that (see the verification plan).
+Register 6 exists only in releases 1.3 and 1.3.1, the metal revision of the
+compact outline and its age-out fix, and in release 1.4, its power recovery.
+Releases 1.0, 1.1 and 1.2 and their age-out fixes ignore it like any number
+not listed. In releases 1.3, 1.3.1 and 1.4 the dispatch handshake has one
+more condition, given below. Release 1.4 has release 1.3.1's ports, settings
+and handshakes, and behaves as release 1.3.1 cycle for cycle: its new clock
+gates hold only state that no port shows, and a comparison of the two RTL
+copies at every output in every cycle checks that (see the verification
+plan).
 
 Meeting requests
 ----------------

@@ -513,15 +513,16 @@ is not part of those estimates, so the analysis reads a copy of the views
 without it, made at build time.
 
 The limit of 3% of the supply on each rail covers the chip's grid and the
-block together, since their drops add. The chip has no layer above M7, so its grid can meet the block's straps only at
-the block's edges, where they continue into the chip's grid: the M7 straps at
-the north and south edges and the M6 straps at the east and west edges. The
-analysis feeds each net at one point on every outer end of its M6 and M7
-straps and at no other place. ``scripts/edge_feed.tcl`` writes the points from
-the final layout into ``signoff/feed/``, which each level's sign-off
-configuration includes, and ``make check-feed-points-LEVEL`` fails when the
-committed points are not those of the layout. The chip's grid may drop what
-the block leaves of the 3% up to the block's edges.
+block together, since their drops add. The chip has no layer above M7, so its
+grid can meet the block only at its supply pins, where they reach the
+block's edges and continue into the chip's grid: M7 pins at the north and
+south edges and M6 pins at the east and west edges. A strap that is not a pin
+cannot be fed. The analysis feeds each net at one point on every outer end
+of its pin straps and at no other place. ``scripts/edge_feed.tcl`` writes the
+points from the final layout into ``signoff/feed/``, which each level's
+sign-off configuration includes, and ``make check-feed-points-LEVEL`` fails
+when the committed points are not those of the layout. The chip's grid may
+drop what the block leaves of the 3% up to the block's edges.
 
 Fed at the edges, the current of the middle of the die flows along the
 straps to the edges, so the drop is set by the straps' metal, not by the
@@ -536,14 +537,16 @@ The M6 straps, fed 110 um apart, are the shorter path, and the M7 straps, fed
 .. list-table::
    :header-rows: 1
 
-   * - Grid, fed at the outer strap ends
+   * - Grid, fed at the outer ends of its pin straps
      - VDD
      - VSS
    * - Release 1.2's grid (M7 0.544 um and M6 0.288 um, every 8.64 um for
-       each net, 16.3% and 10.4% of the tracks), release 1.3 at 42.38 mW
-     - 5.90%
-     - 5.89%
-   * - The same grid, release 1.4's function at 39.7 mW
+       each net, 16.3% and 10.4% of the tracks, pins on M7 alone), release
+       1.3 at 42.38 mW
+     - 9.46%
+     - 9.66%
+   * - The same grid with its M6 straps fed as well, as if they were pins,
+       release 1.4's function at 39.7 mW
      - 5.16%
      - 5.38%
    * - M6 and M7 both 0.544 um every 5.12 um for each net (27.5% of the
@@ -567,11 +570,11 @@ The widths cannot grow, since the kit's width tables for M6 and M7 end at
 4.8 um, so the grid has little room left beyond release 1.4's.
 
 The rows of the table are sign-off's ``--only ir`` on release 1.3's layout
-and on trial layouts of release 1.4 (run 25), each at its own workload power.
-Release 1.4's own figure is in its run record and the release notes.
-Releases 1.0 to 1.3 keep release 1.0's grid, which was sized for a feed along
-the M7 straps, and miss the limit under the edge feed (the release notes give
-their figures).
+(run 28) and on trial layouts of release 1.4 (run 25), each at its own
+workload power. Release 1.4's own figure is in its run record and the release
+notes. Releases 1.0 to 1.3 and their age-out fixes keep release 1.0's grid,
+which was sized for a feed along the M7 straps, and miss the limit under the
+edge feed (the release notes give their figures).
 
 Sizes and margins
 -----------------

@@ -6,28 +6,16 @@ release. Release 1.0 is the block at 850 MHz. Each later release adds a level
 beside it, and the earlier levels stay as they are. The runs that these notes
 name are recorded in `Runs <../runs/runs.rst>`_.
 
-Faults of releases 1.0 to 1.3
------------------------------
+Static IR drop of releases 1.0 to 1.3
+-------------------------------------
 
-Releases 1.0, 1.1, 1.2 and 1.3 have two faults. They are not rebuilt, so
-both stay in them. Release 1.4 has neither.
-
-Age-out limit. The pick compares a port's age-out count with the limit of
-the cycle before, and stops the count once it has reached the limit. A
-lowered limit therefore takes effect one cycle late, and a limit raised while
-a port picks as under *oldest first* is ignored until its oldest candidate
-has been selected. Picks after a packet that writes register 5 in traffic can
-differ from the interface's rule, "Configuration packet in mid-traffic", by
-one cycle, or by as many cycles as the oldest op waits. With a constant
-limit the releases follow the specification.
-
-Static IR drop. Each release's sign-off fed its grid over its M7 straps
-along their whole length, which needs a connection from above M7 that the
-reduced stack does not have. Fed only at the outer ends of its M6 and M7
-straps, where the chip's grid can meet them, each release drops about twice
-its limit of 3%. Each release's sign-off configuration now names those feed
-points, so its sign-off is no longer SIGNOFF PASS, and ``signoff/pending``
-lists the misses.
+Releases 1.0 to 1.3 and their age-out fixes, releases 1.0.1 to 1.3.1, have
+release 1.0's grid. Their supply pins are the M7 straps alone, and their M6
+straps end inside the die, so the chip's grid can meet them only at the M7
+straps' north and south ends. Fed there, each of these levels drops three to
+four times its limit of 3%, so none of them is signed off, and
+``signoff/pending`` lists the misses. Release 1.4 has a grid of its own and
+meets the limit.
 
 .. list-table::
    :header-rows: 1
@@ -36,31 +24,58 @@ lists the misses.
      - VDD
      - VSS
      - Workload power
+     - Run
    * - 1.0
-     - 5.93% (41.5 mV)
-     - 5.58% (39.1 mV)
+     - 11.05% (77.4 mV)
+     - 10.28% (72.0 mV)
      - 42.5 mW
+     - 28
    * - 1.1
-     - 6.55% (45.9 mV)
-     - 6.18% (43.2 mV)
+     - 12.21% (85.4 mV)
+     - 11.35% (79.5 mV)
      - 47.1 mW
+     - 28
    * - 1.2
-     - 5.89% (41.2 mV)
-     - 5.88% (41.2 mV)
+     - 9.45% (66.2 mV)
+     - 9.65% (67.5 mV)
      - 42.3 mW
+     - 28
    * - 1.3
-     - 5.90% (41.3 mV)
-     - 5.89% (41.2 mV)
+     - 9.46% (66.2 mV)
+     - 9.66% (67.6 mV)
      - 42.38 mW
+     - 28
+   * - 1.0.1
+     - 11.52% (80.7 mV)
+     - 10.54% (73.8 mV)
+     - 42.0 mW
+     - 29
+   * - 1.1.1
+     - 12.71% (88.9 mV)
+     - 11.63% (81.4 mV)
+     - 46.4 mW
+     - 29
+   * - 1.2.1
+     - 9.38% (65.7 mV)
+     - 9.93% (69.5 mV)
+     - 41.8 mW
+     - 29
+   * - 1.3.1
+     - 9.39% (65.7 mV)
+     - 9.94% (69.6 mV)
+     - 41.9 mW
+     - 29
 
-The figures are from ``signoff run --only ir`` on each release's layout,
-rebuilt byte for byte from this checkout, with the feed points of
-``signoff/feed/`` (run 25).
+The figures are from ``signoff run --only ir`` or a whole sign-off on each
+level's layout, with the feed points of ``signoff/feed/``, one at each outer
+end of an M7 strap.
 
 Release 1.0
 -----------
 
-Release 1.0 has the two faults of "Faults of releases 1.0 to 1.3".
+Release 1.0.1, its age-out fix, replaces release 1.0 (see "Releases 1.0.1 to
+1.3.1, age-out fix"). Its IR drop is given in "Static IR drop of releases
+1.0 to 1.3".
 
 Release 1.0 is commit 20882d6. A ``make signoff`` from a clean checkout of that
 commit gave SIGNOFF PASS with every own check passing (run 09), and
@@ -81,8 +96,8 @@ density and the gcell usage of each layer. Release 1.0's final DEF is byte
 for byte the same after them (runs 15 and 16). The grid script later gained
 settings for the straps' extent, the supply pin layers and the macro grid's
 halo, which only release 1.4 changes, and the sign-off configuration gained
-the feed points at the strap ends. Releases 1.0 to 1.3's final DEFs are byte
-for byte the same after that change (run 25).
+the feed points at the supply pins' strap ends. Releases 1.0 to 1.3's final
+DEFs are byte for byte the same after that change (runs 25 and 28).
 
 The release's targets against its measured results, its picture and its
 commands are in the `README <../README.md>`_.
@@ -100,7 +115,9 @@ database, between routing and the final stage.
 Release 1.1, speed grade 7500
 -----------------------------
 
-Release 1.1 has the two faults of "Faults of releases 1.0 to 1.3".
+Release 1.1.1, its age-out fix, replaces release 1.1 (see "Releases 1.0.1 to
+1.3.1, age-out fix"). Its IR drop is given in "Static IR drop of releases
+1.0 to 1.3".
 
 Grade 7500 is the same block closed at 937.5 MHz (1066 ps), for a chip that
 pairs the core with LPDDR5X-7500 memory and keeps the fabric bridge at 1:1. It
@@ -124,8 +141,8 @@ Figures are from run 12, a whole ``make signoff-7500 SIGNOFF_FLAGS=--record``
 from a clean checkout of commit 4695cd9, unless the row says otherwise.
 That run gave SIGNOFF PASS (30 checks passed) with the IR feed of that time,
 and every check of the project's own passed on the grade's layout. Fed at the
-outer strap ends, the grade misses the IR limit (run 25), so it is not signed
-off under this checkout's configuration. Its figures
+ends of its M7 supply pins, the grade misses the IR limit (run 28), so it is
+not signed off under this checkout's configuration. Its figures
 stand in ``runs/signoff.csv`` under ``isq_7500``. The release bars on the
 grade's build passed in run 14 (see "Release" below).
 
@@ -179,9 +196,9 @@ grade's build passed in run 14 (see "Release" below).
      - bench workload at 1066 ps, run 12
      - met
    * - Static IR drop
-     - at most 3% per rail, fed at the outer strap ends, macros at 2.21 and 1.11 mW
-     - VDD 6.55%, VSS 6.18% at 47.1 mW (macro powers are estimates)
-     - sign-off ir, run 25
+     - at most 3% per rail, fed at the ends of the M7 supply pins, macros at 2.21 and 1.11 mW
+     - VDD 12.21%, VSS 11.35% at 47.1 mW (macro powers are estimates)
+     - sign-off ir, run 28
      - missed
    * - SLVT share
      - at most 25% of cells
@@ -259,7 +276,9 @@ only documents, records, that patience and the grade's recorded figures.
 Release 1.2, compact outline
 ----------------------------
 
-Release 1.2 has the two faults of "Faults of releases 1.0 to 1.3".
+Release 1.2.1, its age-out fix, replaces release 1.2 (see "Releases 1.0.1 to
+1.3.1, age-out fix"). Its IR drop is given in "Static IR drop of releases
+1.0 to 1.3".
 
 The compact outline is release 1.0's RTL and synthesized netlist at 850 MHz,
 laid out again in a die of 114.480 x 171.720 um (19,658 um2, 80.5% of release
@@ -284,8 +303,8 @@ Figures are from run 17, the clean checkout of commit 634b45a whose ``make
 signoff-compact SIGNOFF_FLAGS=--record`` built the derivative with its views,
 ran the own checks and gave **SIGNOFF PASS** (30 passed) with the IR feed of
 that time, from run 15 for the densities and the congestion, on a layout that
-is byte for byte the same, and from run 25 for the IR drop fed at the outer
-strap ends, under which the level misses 3%.
+is byte for byte the same, and from run 28 for the IR drop fed at the ends
+of its M7 supply pins, under which the level misses 3%.
 
 .. list-table::
    :header-rows: 1
@@ -362,9 +381,9 @@ strap ends, under which the level misses 3%.
      - sign-off rebuilt and own model check, run 17
      - met
    * - Static IR drop
-     - at most 3% per rail, fed at the outer strap ends
-     - VDD 5.89%, VSS 5.88% at 42.3 mW (release 1.0: 5.93% and 5.58% at 42.5 mW; macro powers are estimates)
-     - sign-off ir, run 25
+     - at most 3% per rail, fed at the ends of the M7 supply pins
+     - VDD 9.45%, VSS 9.65% at 42.3 mW (release 1.0: 11.05% and 10.28% at 42.5 mW; macro powers are estimates)
+     - sign-off ir, run 28
      - missed
    * - DRC, LVS, routing
      - as release 1.0
@@ -442,7 +461,9 @@ The sign-off takes the record and the release bars only in separate runs.
 Release 1.3, metal revision with dispatch throttle
 --------------------------------------------------
 
-Release 1.3 has the two faults of "Faults of releases 1.0 to 1.3".
+Release 1.3.1, its age-out fix, replaces release 1.3 (see "Releases 1.0.1 to
+1.3.1, age-out fix"). Its IR drop is given in "Static IR drop of releases
+1.0 to 1.3".
 
 The metal revision is the compact outline's routed layout with a dispatch
 throttle for the chip's power manager, made from 78 of its spare cells by
@@ -472,8 +493,9 @@ The picture shows the nets routed again and the used spares over the die
 run 20, the clean checkout of commit ddc8c42 whose ``make signoff-compact-eco
 SIGNOFF_FLAGS=--record`` built the revision with its views, ran the own checks
 and gave **SIGNOFF PASS** (30 passed) with the IR feed of that time, from run
-19 for the patch's own paths, on the same layout, and from run 25 for the IR
-drop fed at the outer strap ends, under which the revision misses 3%.
+19 for the patch's own paths, on the same layout, and from run 28 for the IR
+drop fed at the ends of its M7 supply pins, under which the revision misses
+3%.
 
 .. list-table::
    :header-rows: 1
@@ -535,9 +557,9 @@ drop fed at the outer strap ends, under which the revision misses 3%.
      - own spare cell check, run 20
      - met
    * - Static IR drop
-     - at most 3% per rail, fed at the outer strap ends
-     - VDD 5.90%, VSS 5.89% at 42.38 mW (macro powers are estimates)
-     - sign-off ir, run 25
+     - at most 3% per rail, fed at the ends of the M7 supply pins
+     - VDD 9.46%, VSS 9.66% at 42.38 mW (macro powers are estimates)
+     - sign-off ir, run 28
      - missed
    * - Grid track share, SLVT share, layers
      - at most 30%; at most 25%; nothing above M7
@@ -628,7 +650,8 @@ in release 1.3's slot. A power patch (``eco/power_rtl.patch``, applied by
 make after the throttle's patches to copies in ``build/compact_lp``) puts the
 idle queue entries' state, the status table and the two-read register
 behind 100 new clock gates. The age-out patch (``eco/ageout_rtl.patch``)
-mends the age-out fault of releases 1.0 to 1.3, and a bench patch
+makes each pick compare the age-out count with the limit of its own cycle,
+and a bench patch
 (``eco/ageout_bench.patch``) adds its test. The layout keeps release 1.2's
 die, floorplan, signal pins and spare groups, with a grid of its own sized
 for the feed at the die's edges: M6 and M7 straps of 0.544 um every 5.12 um
@@ -824,3 +847,130 @@ of the table above. The release bars, ``signoff run
 signoff/isq_compact_lp.toml --release`` on run 26's build in a run of its
 own, gave SIGNOFF PASS, 31 passed (run 27). **Release 1.4 is declared**:
 commit 085afc3.
+
+Releases 1.0.1 to 1.3.1, age-out fix
+------------------------------------
+
+Releases 1.0.1, 1.1.1, 1.2.1 and 1.3.1 are releases 1.0, 1.1, 1.2 and 1.3
+with the age-out limit applied as the interface states: each pick compares a
+port's age-out count with the limit of its own cycle, and the count goes on,
+up to 15, while the oldest candidate waits. A limit written by a
+configuration packet therefore applies from the cycle after the packet's D1
+cycle, whatever the count. Each replaces its release in the same slot, with
+the same ports, pins, pin order, outline, abstract, clock, modes, port
+budgets, reset and settings, so the chip's floorplan and connections do not
+change. Cells, wires, parasitics and timing models are new.
+
+The fix is release 1.4's age-out patch, ``eco/ageout_rtl.patch``, which
+removes one flop from each port. ``eco/ageout_bench_base.patch`` adds the
+age-out change test to the bench of releases 1.0 to 1.2, run alone by
+``+test=ageout_change`` and at the end of the config run. ``make tree-fix``
+copies the project into ``build/fix`` and applies both patches to the copy,
+where each release's own targets build its level again, so ``rtl/``, ``tb/``
+and the releases' scripts stay as they built releases 1.0 to 1.3. In the
+copy, release 1.0.1 is laid out from the fixed RTL by release 1.0's flow,
+release 1.1.1 is release 1.0.1's routed layout after the grade's three ECO
+rounds, release 1.2.1 is release 1.0.1's netlist in the compact die, and
+release 1.3.1 is the throttle made from release 1.2.1's spare cells by the
+metal revision's ECO stage. In release 1.2.1 the four lanes' registers lie
+along the west edge, so the throttle's cones span it, and the ECO stage
+moves each patch gate three times towards its drivers and loads
+(``eco/ageout_throttle_settings.patch`` sets the passes for the copy; release
+1.3 takes none). Each level has its own sign-off configuration with its
+release's limits, ``signoff/isq_fix.toml``, ``isq_7500_fix.toml``,
+``isq_compact_fix.toml`` and ``isq_compact_eco_fix.toml``.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+Figures are from run 29, on the four levels built in ``build/fix`` from
+commit 80a9a2d's sources: a whole sign-off of release 1.0.1, and partial
+sign-offs of the other three that together run every check but the
+constraint audit (``sdc``, ``constrained`` and ``exceptions``), which their
+whole sign-offs have not yet run. Setup slack is in mode func at SS and hold
+slack at FF, from sign-off on the extracted layout. The age-out compare's
+paths are the flow's own timing at SS (``make timing-ageout-LEVEL``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 14 14 14 18 12
+
+   * - Release
+     - Setup slack
+     - Hold slack
+     - Power
+     - IR drop, VDD and VSS
+     - Age-out compare
+     - Scan flops
+   * - 1.0.1
+     - +74.5 ps (1.0: +58.1)
+     - +5.0 ps (1.0: +7.0)
+     - 42.0 mW
+     - 11.52%, 10.54%
+     - +97.5 ps
+     - 8,525
+   * - 1.1.1
+     - +12.6 ps (1.1: +15.3)
+     - +5.1 ps (1.1: +8.5)
+     - 46.4 mW
+     - 12.71%, 11.63%
+     - +8.3 ps
+     - 8,525
+   * - 1.2.1
+     - +48.6 ps (1.2: +58.4)
+     - +6.6 ps (1.2: +12.3)
+     - 41.8 mW
+     - 9.38%, 9.93%
+     - +71.9 ps
+     - 8,525
+   * - 1.3.1
+     - +47.8 ps (1.3: +58.5)
+     - +6.6 ps (1.3: +12.3)
+     - 41.9 mW
+     - 9.39%, 9.94%
+     - +71.8 ps
+     - 8,529
+
+Every other limit of each release is met as in its release: the clock, the
+port budgets, the outline, the layers, the grid's track share, the SLVT
+share, utilization, scan shift, the four-state reset check and the
+rebuilt views. Release 1.3.1's throttle is made from 84 spares, and its
+patch paths have at least +157.9 ps of setup slack at SS in the ECO stage's
+own timing. On each level the age-out change test passes in all five rounds,
+and on releases 1.0's and 1.3's RTL it fails in all five.
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Command
+     - What it does
+   * - ``make tree-fix``
+     - The copy of the project in ``build/fix`` with the fix's patches applied; only files whose content changed are written
+   * - ``make final-isq_fix``, ``final-isq_7500_fix``, ``final-isq_compact_fix``, ``final-isq_compact_eco_fix``
+     - Each level's layout, by its release's own target in the copy, in ``build/fix/build``
+   * - ``make views-isq_fix`` and the same for each level, ``make views-commit-fix``
+     - Each level's views in the copy; the commit target checks that each abstract equals its release's and copies the timing models into ``views/fix``, ``views/7500_fix``, ``views/compact_fix`` and ``views/compact_eco_fix``
+   * - ``make check-ageout-fix``, ``make selftest-ageout-fix``
+     - The age-out change test on the fixed RTL of releases 1.0 to 1.2 and of release 1.3, and the same test on each without the fix, where every round must fail
+   * - ``make timing-ageout-isq_fix`` and the same for each level
+     - The setup paths from the age-out counts and the settings register, the two sides of the compare
+   * - ``make signoff-isq_fix`` and the same for each level
+     - The level's layout, views, own checks in the copy, feed points, age-out test, and whole ``signoff run``
+
+Release
+~~~~~~~
+
+Releases 1.0.1 to 1.3.1 add the age-out fix beside releases 1.0 to 1.3 and
+1.4, which stay as they are: ``rtl/``, ``tb/`` and the releases' scripts are
+unchanged for them, and the only change to a release's script, the gate
+passes of the throttle's ECO stage, takes none in release 1.3's settings,
+whose final DEF was rebuilt byte for byte (097be0e4...). The four levels are
+not signed off, since each misses the IR limit, which stands in
+``signoff/pending``. Their release bars, which allow nothing open, were not
+run, and none of them is declared. Run 29's whole sign-off of release 1.0.1 was stopped when the machine ran
+out of memory, and the other three levels have had partial sign-offs only
+(see "Targets and results" above).

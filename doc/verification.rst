@@ -265,6 +265,20 @@ two leakage reports, which must fail, and feed the breakdown a truncated power
 table, a garbled activity line and a missing file, each of which must stop
 it.
 
+Age-out fix of releases 1.0 to 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0.1 to 1.2.1 run release 1.0's ten runs and the age-out change
+test alone, eleven in all, on the copy of ``tb/`` in ``build/fix`` with
+``eco/ageout_bench_base.patch``, which adds the test of the power recovery,
+run alone and at the end of the config run. Release 1.3.1 runs the throttle's
+twelve runs on the same bench with the throttle's patch on top, the test
+riding in the config run. ``make check-ageout-fix`` runs the test alone on
+both fixed RTL copies, and ``make selftest-ageout-fix`` runs it on release
+1.0's and release 1.3's RTL without ``eco/ageout_rtl.patch``, where every
+round must fail. On both the bench stopped with 7 errors, one or two in each
+round, as on the power recovery's copy. Both targets are part of ``make ci``.
+
 FIGURE lines
 ------------
 

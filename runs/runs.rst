@@ -295,3 +295,23 @@ the latest run are in signoff.csv.
      - 0 (44 windows)
      - 78,444
      - 10,432
+   * - :doc:`28-ir-pin-feed`
+     - 0993c65
+     - IR of releases 1.0 to 1.3 fed only at the ends of their M7 supply pins, on layouts rebuilt byte for byte: 11.05%/10.28%, 12.21%/11.35%, 9.45%/9.65%, 9.46%/9.66%; timing and area are the releases' own
+     - not rerun
+     - not rerun
+     - not rerun
+     - 0
+     - not run
+     - as released
+     - as released
+   * - :doc:`29-ageout-fix`
+     - 80a9a2d
+     - age-out fix of releases 1.0 to 1.3 in a patched copy, laid out by each release's own targets; the throttle on release 1.2.1 missed setup by 163.3 ps until the ECO stage's gate passes; own checks passed; partial sign-offs, three runs killed when memory ran out; figures of release 1.0.1 (1.1.1: +12.6/+5.1 ps, 1.2.1: +48.6/+6.6, 1.3.1: +47.8/+6.6)
+     - +74.5
+     - 0.0
+     - +5.0
+     - 0
+     - 0 (52 windows)
+     - see the record
+     - see the record

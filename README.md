@@ -12,7 +12,9 @@ speed grade 7500 at 937.5 MHz, in the compact outline, a smaller die with
 spare cells, in the compact outline's metal revision, which adds a dispatch
 throttle made from those spare cells, and in the power recovery, release
 1.3's function laid out anew in the same slot at lower power, with the
-age-out limit mended and a grid fed at the die's edges.
+age-out limit mended and a grid fed at the die's edges. Releases 1.0.1 to
+1.3.1 are the first four levels with the same age-out fix, each laid out
+again in its release's slot under its release's abstract.
 
 <img src="runs/isq_final.png" width="300" alt="Routed layout of isq">
 
@@ -30,9 +32,9 @@ Figures are from run 09, a whole `make signoff` from a clean checkout of
 commit 20882d6 (RTL frozen at 1356fe1), unless the row says otherwise. That
 run gave SIGNOFF PASS with the IR feed of that time, and every check of the
 project's own passed. **Release 1.0 is not signed off** under this
-checkout's sign-off configuration: fed only at the outer ends of its M6 and
-M7 straps, where the chip's grid can meet them, it misses the IR limit (run
-25), and it has the age-out fault of the release notes.
+checkout's sign-off configuration: fed only at the ends of its supply pins,
+the M7 straps, where the chip's grid can meet them, it misses the IR limit
+(run 28). Release 1.0.1, its age-out fix, replaces it (see "Levels").
 
 | Target | Limit | Measured | By | Status |
 |---|---|---|---|---|
@@ -50,7 +52,7 @@ M7 straps, where the chip's grid can meet them, it misses the IR limit (run
 | Routing layers | M1 to M7, nothing above | no shape on M8, M9, V7, V8, V9 or Pad | own GDS layer check, sign-off routing, run 09 | met |
 | Grid track share | at most 30% on M6 and M7 | 10.19% and 16.41% | own grid check, run 09 | met |
 | SLVT share | at most 25% of cells | 8.89% | own SLVT check, run 09 | met |
-| Static IR drop | at most 3% per rail, shared with the chip's grid, fed at the outer ends of its M6 and M7 straps | VDD 5.93%, VSS 5.58% at 42.5 mW (macro powers are estimates) | sign-off ir, run 25 | missed |
+| Static IR drop | at most 3% per rail, shared with the chip's grid, fed at the outer ends of its supply pins, the M7 straps | VDD 11.05%, VSS 10.28% at 42.5 mW (macro powers are estimates) | sign-off ir, run 28 | missed |
 | DRC | no class beyond a stock block's | none in 52 of 260 windows; none in two more draws (run 08) | sign-off drc, run 09 | met |
 | LVS, routing, antennas | clean | clean, 0 router markers; the kit has no antenna rules | sign-off lvs, routing, run 09 | met |
 | Bench, coverage, mutants | pass; 90% lines and branches; 26 of 30 and 14 of 20 | pass; 100% and 100%; 29 of 30 and 19 of 20, the two survivors proved harmless | sign-off, run 09; `make mutant-proofs` | met |
@@ -65,8 +67,11 @@ Setup slack is in mode func at SS and hold slack at FF, both from sign-off on
 the extracted layout. Power is the block's power in sign-off's IR drop check,
 and it is an estimate because the macro powers are. The first run of a row is
 the level's whole sign-off and the second its release bars, and the commit is
-the clean checkout of the first. Releases 1.0 to 1.3 signed off with the IR
-feed of their time; fed at the edges they miss the IR limit (see below). The [release notes](doc/release_notes.rst)
+the clean checkout of the first. Releases 1.0.1 to 1.3.1 were built from the
+commit named, not from a clean checkout, and run 29 says which of their
+checks ran. Releases 1.0 to 1.3 signed off with the IR
+feed of their time; fed at their supply pins they miss the IR limit, as do
+their age-out fixes (see below). The [release notes](doc/release_notes.rst)
 give each later level's full table.
 
 | Level | Release | Clock | Die | Setup slack | Hold slack | Power | Verdict | Run | Commit |
@@ -76,24 +81,37 @@ give each later level's full table.
 | `isq_compact` | 1.2 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +58.4 ps | +12.3 ps | 42.3 mW | released; not signed off at the edge feed | [17](runs/17-compact-whole-signoff.rst), [18](runs/18-compact-release.rst) | 634b45a |
 | `isq_compact_eco` | 1.3 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +58.5 ps | +12.3 ps | 42.38 mW | released; not signed off at the edge feed | [20](runs/20-throttle-signoff.rst), [21](runs/21-throttle-release.rst) | ddc8c42 |
 | `isq_compact_lp` | 1.4 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +49.7 ps | +4.7 ps | 40.08 mW | signed off, released | [26](runs/26-edge-feed-signoff.rst), [27](runs/27-release-1.4.rst) | 085afc3 |
+| `isq_fix` | 1.0.1 | 850 MHz (1176 ps) | as release 1.0 | +74.5 ps | +5.0 ps | 42.0 mW | not signed off: IR | [29](runs/29-ageout-fix.rst) | 80a9a2d |
+| `isq_7500_fix` | 1.1.1 | 937.5 MHz (1066 ps) | as release 1.0 | +12.6 ps | +5.1 ps | 46.4 mW | not signed off: IR; partial | [29](runs/29-ageout-fix.rst) | 80a9a2d |
+| `isq_compact_fix` | 1.2.1 | 850 MHz (1176 ps) | as release 1.2 | +48.6 ps | +6.6 ps | 41.8 mW | not signed off: IR; partial | [29](runs/29-ageout-fix.rst) | 80a9a2d |
+| `isq_compact_eco_fix` | 1.3.1 | 850 MHz (1176 ps) | as release 1.2 | +47.8 ps | +6.6 ps | 41.9 mW | not signed off: IR; partial | [29](runs/29-ageout-fix.rst) | 80a9a2d |
 
 ## Open items and known limits
 
-`signoff/pending` lists the static IR drop of releases 1.0 to 1.3, which
-miss the limit of 3% when fed only at the outer ends of their M6 and M7
-straps, where the chip's grid can meet them (5.58% to 6.55%, run 25). Those
-releases also apply a new age-out limit a cycle late, or ignore a raised one
-while the age-out has fired. They are not rebuilt, so **releases 1.0 to 1.3
-are not signed off** under this checkout's configuration; the
-[release notes](doc/release_notes.rst) give both faults and each release's
-figures. Release 1.4 carries both mends and is signed off: run 26, one `make
-signoff-compact-lp SIGNOFF_FLAGS=--record` from a clean checkout of commit
-085afc3, gave SIGNOFF PASS with every own check passing, with the static IR
-drop at 2.48% on both rails fed at its edges, and its release bars passed on
-that build (run 27), so release 1.4 is declared. The figures of this README are
-those of runs 26 and 27 (commit 085afc3) and, for releases 1.0 to 1.3, of
-their own runs and run 25.
+`signoff/pending` lists the static IR drop of releases 1.0 to 1.3 and of
+their age-out fixes, releases 1.0.1 to 1.3.1, which all keep release 1.0's
+grid: fed only at the ends of their supply pins, the M7 straps, where the
+chip's grid can meet them, they drop 9.4% to 12.7% against the limit of 3%
+(runs 28 and 29). So **releases 1.0 to 1.3.1 are not signed off** under this
+checkout's configuration, and no grid change was made to them; the
+[release notes](doc/release_notes.rst) give each level's figure. Releases
+1.0.1 to 1.3.1 apply the age-out limit as the interface states and replace
+releases 1.0 to 1.3 in their slots. Their layouts, own checks and age-out test passed, and so did every sign-off check that reported, apart from the IR drop (run 29); no whole sign-off of them has given a verdict yet. Release 1.4 is signed off:
+run 26, one `make signoff-compact-lp SIGNOFF_FLAGS=--record` from a clean
+checkout of commit 085afc3, gave SIGNOFF PASS with every own check passing,
+with the static IR drop at 2.48% on both rails fed at its edges, and its
+release bars passed on that build (run 27), so release 1.4 is declared. The
+figures of this README are those of runs 26 and 27 (commit 085afc3), of run
+29 for releases 1.0.1 to 1.3.1 (the sources of commit 80a9a2d) and, for releases 1.0 to 1.3,
+of their own runs and run 28.
 These limits remain:
+
+* Releases 1.0.1 to 1.3.1 read 5.0 to 6.6 ps of hold slack at the fast
+  corner (releases 1.0 to 1.3: 7.0 to 12.3 ps), since their releases' ECO
+  stage repairs hold after routing only below 2 ps, and release 1.1.1 has +12.6 ps of setup slack,
+  +8.3 ps on the age-out compare's paths at the flow's extraction. Their
+  whole sign-offs from a clean checkout, the constraint audit of releases
+  1.1.1 to 1.3.1 and their release bars have not been run (run 29).
 
 * Release 1.4's hold slack at the fast corner is +4.7 ps (release 1.3:
   +12.3 ps) after the ECO stage repaired it to 8 ps by the flow's own
@@ -113,8 +131,8 @@ These limits remain:
 * Grade 7500's constraint audit takes about four hours a mode (run 14); its
   patience is now 24. The compact outline's takes about two (runs 17, 18),
   and the later levels' about 2.5.
-* The metal revision's patch is 78 spares, against the plan's estimate of
-  about 50: the lane flops have only an inverted output, and a mapping onto
+* The metal revision's patch is 78 spares (84 in release 1.3.1), against the
+  plan's estimate of about 50: the lane flops have only an inverted output, and a mapping onto
   NAND2, NOR2 and inverters needs the true value of most of them. The ECO
   stage's repeat of the router's retry on pins without an access point is
   the same as that of `flow/eco.tcl`, which belongs to the released flow and
@@ -128,7 +146,8 @@ These limits remain:
   them as black boxes.
 * Two mutants survive (bank read enable stuck at 1, and a hold-off load on
   every read); each changes nothing at the ports, which `make mutant-proofs`
-  proves on `rtl/` and on the patched copies of releases 1.3 and 1.4.
+  proves on `rtl/`, on the patched copies of releases 1.3 and 1.4, and on
+  the age-out fix's copies of releases 1.0 and 1.3.
 * The equivalence self-test in CI counts an inconclusive result (exit 2) as a
   refusal, since the strict reading of x can leave the changed netlist without
   an answer within the 300 s budget.
@@ -144,13 +163,14 @@ scratch folder before the first build.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the design, bench, coverage and mutants, synthesis and layout through global placement with the floorplan check, the equivalence check of that netlist, the early sign-off of its constraints and taps, the self-tests of the project's checks, the early checks of grade 7500 and of the compact outline, and the lock, design and bench of the metal revision and of the power recovery |
+| `make ci` | The test command: sign-off of the design, bench, coverage and mutants, synthesis and layout through global placement with the floorplan check, the equivalence check of that netlist, the early sign-off of its constraints and taps, the self-tests of the project's checks, the early checks of grade 7500 and of the compact outline, the lock, design and bench of the metal revision and of the power recovery, and the age-out fix's copy, test, self-test and the lock, design and bench of releases 1.0.1 and 1.3.1 |
 | `make place` | Synthesis, floorplan, scan insertion and placement |
 | `make final gds` | Clock tree, repair, routing, the ECO stage, fill, extraction and the GDS |
 | `make views` | The hand-off views in `build/views`: GDS, LEF abstract, Liberty per corner (each checked against the flat block), netlist, SPEF per corner and SDC per mode; `make views-commit` copies the abstract and the models into `views/` |
 | `make signoff` | The whole layout and the views, the project's own checks, and the whole `signoff run` (`SIGNOFF_FLAGS=--record` or `--release` pass through) |
 | `make feed-points-LEVEL`, `make check-feed-points-LEVEL` | The supply feed points at the outer strap ends, which each level's sign-off configuration includes from `signoff/feed/`, written from the level's layout, and their check against it |
 | `make signoff-7500`, `make signoff-compact`, `make signoff-compact-eco`, `make signoff-compact-lp` | The layout, views, own checks and whole `signoff run` of each later level, in its own folder of `build/`. The release notes give each level's other commands |
+| `make tree-fix`, `make signoff-isq_fix`, `make signoff-isq_7500_fix`, `make signoff-isq_compact_fix`, `make signoff-isq_compact_eco_fix` | The copy of the project in `build/fix` with the age-out fix's patches, and each fixed level's layout by its release's own targets in the copy, views, own checks, feed points, age-out test and whole `signoff run`. The release notes give the other commands |
 | `make mutant-proofs` | The proofs that the two surviving mutants change nothing at the ports (outside CI) |
 | `make model` | The Murphi models of the replay and eviction rules (outside CI; needs the Debian package rumur) |
 
