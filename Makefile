@@ -1217,4 +1217,5 @@ include tools/compare.mk
 include tools/ageout.mk
 
 clean-flow:
-	rm -rf $(BUILD)/stack $(BUILD)/synth $(FLOW) $(VIEWS) $(BUILD)/macros $(GRADE_BUILD) $(COMPACT_BUILD) $(ECO_BUILD) $(LP_BUILD)
+	rm -rf $(BUILD)/stack $(BUILD)/synth $(FLOW) $(VIEWS) $(BUILD)/macros $(GRADE_BUILD) $(COMPACT_BUILD) $(ECO_BUILD) $(LP_BUILD) \
+	    $(FIX_TREE)

@@ -139,11 +139,17 @@ machine ran out of memory, and the kernel killed three of the sign-off
 processes (7.6 to 9.2 GB each): that whole sign-off and the partial runs of
 releases 1.1.1 and 1.2.1. Their timing reports had been written; their
 verdicts were not. The partial run of release 1.3.1 went on and passed every
-check that it ran, all but the constraint audit and ``clocks``:
-lock, rebuilt, placement, grid, size, design, structure, frozen 6 of 6, lvs,
+check that it ran, all but the constraint audit's three checks: lock,
+rebuilt, placement, grid, size, design, structure, frozen 6 of 6, lvs,
 crossings, rtl, macros, electrical, parasitics, slack, corners, coverage,
 routing, power, bench (15 of 15), equiv, drc (44 windows), gatesim (24 of
-24) and mutants.
+24), mutants, clocks (after the audit's traces, 143 minutes in) and goals
+(throttle 250 groups per 1,000 cycles):
+
+.. code-block:: text
+
+   figures: bench_issue_per_kcycle=4000 bench_issue_latency_cycles=5 bench_throttle_groups_per_kcycle=250 synth_cells=56653 die_area_um2=19659 core_area_um2=18441 cell_area_um2=10169 wire_length_um=7.0572e+05 power_mw=41.868 period_ns=1.176 setup_slack_ns=0.047832 hold_slack_ns=0.006607
+   SIGNOFF PARTIAL isq_compact_eco_fix (not signed off): 26 passed; not run: antenna, ir, sdc, constrained, exceptions, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +186,25 @@ routing, power, bench (15 of 15), equiv, drc (44 windows), gatesim (24 of
      - partial run, slack passed; ``--only ir``
 
 A second whole sign-off of release 1.0.1, with its pending rows in place,
-was started at 21:17 in a run of its own.
+ran at 21:17 in a run of its own (the partial run of release 1.3.1 beside
+it) and took 84 minutes, 67 of them in the constraint audit. Every check
+passed, the IR drop stood open as listed, and the record check failed,
+because a level's first sign-off must run with ``--record`` to write its row
+into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 1039 s
+   PASS  exceptions   3 of 3 items passed, 5057 s
+   PASS  clocks       10 of 10 items passed, 5057 s
+   PASS  constrained  19 of 19 items passed, 5058 s
+   PASS  sdc          20 of 20 items passed, 5059 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for isq_fix: run once with --record, and commit it
+   figures: ... synth_cells=57238 die_area_um2=24427 core_area_um2=23067 cell_area_um2=10088 wire_length_um=7.3693e+05 power_mw=42.044 period_ns=1.176 setup_slack_ns=0.074485 hold_slack_ns=0.005034 timed_endpoints=37694 exceptions=2 excepted_endpoints=0
+   SIGNOFF FAIL isq_fix (not signed off): 29 passed; failed: record; open: ir; not applicable: antenna, levels, faults
+
+The whole sign-offs of the other levels therefore run with ``--record``.
 
 Not run in this run: the constraint audit of releases 1.1.1 to 1.3.1, any
 whole sign-off from a clean checkout, and the release bars, which allow
