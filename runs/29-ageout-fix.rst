@@ -165,19 +165,19 @@ routing, power, bench (15 of 15), equiv, drc (44 windows), gatesim (24 of
      - +5.0 ps
      - 42.0 mW
      - 11.52%, 10.54%
-     - whole sign-off, killed after the checks above
+     - second whole sign-off, 29 passed, record missing
    * - 1.1.1
      - +12.6 ps
      - +5.1 ps
      - 46.4 mW
      - 12.71%, 11.63%
-     - timing reports of the killed partial run; ``--only ir``
+     - second partial run, slack passed; ``--only ir``
    * - 1.2.1
      - +48.6 ps
      - +6.6 ps
      - 41.8 mW
      - 9.38%, 9.93%
-     - timing reports of the killed partial run; ``--only ir``
+     - whole sign-off, SIGNOFF OPEN
    * - 1.3.1
      - +47.8 ps
      - +6.6 ps
@@ -205,6 +205,35 @@ into ``runs/signoff.csv``:
    SIGNOFF FAIL isq_fix (not signed off): 29 passed; failed: record; open: ir; not applicable: antenna, levels, faults
 
 The whole sign-offs of the other levels therefore run with ``--record``.
+
+The whole sign-off of release 1.2.1, ``signoff run
+signoff/isq_compact_fix.toml --record`` on the build of run 29 in a run of
+its own (the partial runs of release 1.1.1 and a CI run beside it), took 76
+minutes and gave SIGNOFF OPEN, with every check passing but the listed IR
+drop, and wrote the level's 14 figures into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 1034 s
+           fail drop/VDD: 9.3836 % (at most 3), 65.7 mV at _057286_ (72.279, 81.27)
+           fail drop/VSS: 9.9331 % (at most 3), 69.5 mV at _067603_ (72.198, 91.8)
+   PASS  exceptions   3 of 3 items passed, 4561 s
+   PASS  clocks       10 of 10 items passed, 4561 s
+   PASS  constrained  19 of 19 items passed, 4561 s
+   PASS  sdc          20 of 20 items passed, 4563 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=57238 die_area_um2=19659 core_area_um2=18441 cell_area_um2=10169 wire_length_um=7.0343e+05 power_mw=41.842 period_ns=1.176 setup_slack_ns=0.048618 hold_slack_ns=0.006626 timed_endpoints=37694 exceptions=2 excepted_endpoints=0
+   SIGNOFF OPEN isq_compact_fix (not signed off): 29 passed; open: ir; not applicable: antenna, levels, faults, record
+
+A second partial run of release 1.1.1, alone beside the whole sign-off of
+release 1.2.1, passed all 24 checks that it ran, every check but the
+audit's four, the IR drop (run alone above) and the mutants (the RTL is
+release 1.0.1's):
+
+.. code-block:: text
+
+   figures: bench_issue_per_kcycle=4000 bench_issue_latency_cycles=5 synth_cells=57238 die_area_um2=24427 core_area_um2=23067 cell_area_um2=10088 wire_length_um=7.3828e+05 power_mw=46.387 period_ns=1.066 setup_slack_ns=0.012618 hold_slack_ns=0.005061
+   SIGNOFF PARTIAL isq_7500_fix (not signed off): 24 passed; not run: mutants, antenna, ir, clocks, sdc, constrained, exceptions, levels, faults, record
 
 Not run in this run: the constraint audit of releases 1.1.1 to 1.3.1, any
 whole sign-off from a clean checkout, and the release bars, which allow

@@ -56,6 +56,20 @@ isq_compact_eco,setup_slack_ns,0.058483
 isq_compact_eco,synth_cells,57511
 isq_compact_eco,timed_endpoints,37726
 isq_compact_eco,wire_length_um,691956
+isq_compact_fix,bench_issue_latency_cycles,5
+isq_compact_fix,bench_issue_per_kcycle,4000
+isq_compact_fix,cell_area_um2,10169
+isq_compact_fix,core_area_um2,18440.8
+isq_compact_fix,die_area_um2,19658.5
+isq_compact_fix,excepted_endpoints,0
+isq_compact_fix,exceptions,2
+isq_compact_fix,hold_slack_ns,0.006626
+isq_compact_fix,period_ns,1.176
+isq_compact_fix,power_mw,41.8418
+isq_compact_fix,setup_slack_ns,0.048618
+isq_compact_fix,synth_cells,57238
+isq_compact_fix,timed_endpoints,37694
+isq_compact_fix,wire_length_um,703426
 isq_compact_lp,bench_issue_latency_cycles,5
 isq_compact_lp,bench_issue_per_kcycle,4000
 isq_compact_lp,bench_throttle_groups_per_kcycle,250

@@ -83,7 +83,7 @@ give each later level's full table.
 | `isq_compact_lp` | 1.4 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +49.7 ps | +4.7 ps | 40.08 mW | signed off, released | [26](runs/26-edge-feed-signoff.rst), [27](runs/27-release-1.4.rst) | 085afc3 |
 | `isq_fix` | 1.0.1 | 850 MHz (1176 ps) | as release 1.0 | +74.5 ps | +5.0 ps | 42.0 mW | not signed off: IR | [29](runs/29-ageout-fix.rst) | 80a9a2d |
 | `isq_7500_fix` | 1.1.1 | 937.5 MHz (1066 ps) | as release 1.0 | +12.6 ps | +5.1 ps | 46.4 mW | not signed off: IR; partial | [29](runs/29-ageout-fix.rst) | 80a9a2d |
-| `isq_compact_fix` | 1.2.1 | 850 MHz (1176 ps) | as release 1.2 | +48.6 ps | +6.6 ps | 41.8 mW | not signed off: IR; partial | [29](runs/29-ageout-fix.rst) | 80a9a2d |
+| `isq_compact_fix` | 1.2.1 | 850 MHz (1176 ps) | as release 1.2 | +48.6 ps | +6.6 ps | 41.8 mW | SIGNOFF OPEN: IR; not signed off | [29](runs/29-ageout-fix.rst) | 80a9a2d |
 | `isq_compact_eco_fix` | 1.3.1 | 850 MHz (1176 ps) | as release 1.2 | +47.8 ps | +6.6 ps | 41.9 mW | not signed off: IR; partial | [29](runs/29-ageout-fix.rst) | 80a9a2d |
 
 ## Open items and known limits
