@@ -880,16 +880,27 @@ moves each patch gate three times towards its drivers and loads
 release's limits, ``signoff/isq_fix.toml``, ``isq_7500_fix.toml``,
 ``isq_compact_fix.toml`` and ``isq_compact_eco_fix.toml``.
 
+.. image:: ../runs/isq_compact_eco_fix_patch.png
+   :width: 270px
+   :alt: Nets routed again and used spare cells of release 1.3.1
+
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
+The picture shows release 1.3.1's nets routed again and used spares, which
+follow the lanes' registers along the west edge (run 29).
+
 Figures are from run 29, on the four levels built in ``build/fix`` from
-commit 80a9a2d's sources: a whole sign-off of release 1.0.1, and partial
-sign-offs of the other three that together run every check but the
-constraint audit (``sdc``, ``constrained`` and ``exceptions``), which their
-whole sign-offs have not yet run. Setup slack is in mode func at SS and hold
-slack at FF, from sign-off on the extracted layout. The age-out compare's
-paths are the flow's own timing at SS (``make timing-ageout-LEVEL``).
+commit 80a9a2d's sources. Release 1.2.1's whole sign-off gave SIGNOFF OPEN,
+every check passing but the listed IR drop. Release 1.0.1's whole sign-off
+with ``--record`` gave SIGNOFF OPEN in the same way. Releases 1.1.1 and 1.3.1 had
+partial sign-offs only: every check of release 1.3.1 but the three of the
+constraint audit (``sdc``, ``constrained`` and ``exceptions``) passed, and
+every check of release 1.1.1 but those and ``clocks``. Release 1.1.1's constraint audit
+had not ended after two hours and was stopped. Setup slack
+is in mode func at SS and hold slack at FF, from sign-off on the extracted
+layout. The age-out compare's paths are the flow's own timing at SS (``make
+timing-ageout-LEVEL``).
 
 .. list-table::
    :header-rows: 1
@@ -971,6 +982,5 @@ passes of the throttle's ECO stage, takes none in release 1.3's settings,
 whose final DEF was rebuilt byte for byte (097be0e4...). The four levels are
 not signed off, since each misses the IR limit, which stands in
 ``signoff/pending``. Their release bars, which allow nothing open, were not
-run, and none of them is declared. Run 29's whole sign-off of release 1.0.1 was stopped when the machine ran
-out of memory, and the other three levels have had partial sign-offs only
-(see "Targets and results" above).
+run, and none of them is declared. The whole sign-offs of releases 1.1.1
+and 1.3.1 are still to be run.

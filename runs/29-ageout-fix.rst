@@ -89,6 +89,11 @@ loads, and connects the spares only after the last pass. With three passes
 Release 1.3's settings take no pass, and its final DEF was rebuilt byte for
 byte after the change (097be0e4...), twice.
 
+``isq_compact_eco_fix_patch.png`` is the copy's patch picture of release
+1.3.1 (``build/fix/build/compact_eco/flow/isq_patch.png``, written by make),
+reduced to 64 colours. The rerouted nets run along the west edge over the
+die's height, where the lanes' registers are.
+
 Own checks and the age-out test
 -------------------------------
 
@@ -165,7 +170,7 @@ routing, power, bench (15 of 15), equiv, drc (44 windows), gatesim (24 of
      - +5.0 ps
      - 42.0 mW
      - 11.52%, 10.54%
-     - second whole sign-off, 29 passed, record missing
+     - whole sign-off with ``--record``, SIGNOFF OPEN
    * - 1.1.1
      - +12.6 ps
      - +5.1 ps
@@ -204,7 +209,11 @@ into ``runs/signoff.csv``:
    figures: ... synth_cells=57238 die_area_um2=24427 core_area_um2=23067 cell_area_um2=10088 wire_length_um=7.3693e+05 power_mw=42.044 period_ns=1.176 setup_slack_ns=0.074485 hold_slack_ns=0.005034 timed_endpoints=37694 exceptions=2 excepted_endpoints=0
    SIGNOFF FAIL isq_fix (not signed off): 29 passed; failed: record; open: ir; not applicable: antenna, levels, faults
 
-The whole sign-offs of the other levels therefore run with ``--record``.
+The later whole sign-offs therefore ran with ``--record``. A third whole
+sign-off of release 1.0.1, with ``--record``, at 23:58 in a run of its own
+(release 1.1.1's audit beside it), took 80 minutes and gave the same figures
+and ``SIGNOFF OPEN isq_fix (not signed off): 29 passed; open: ir; not
+applicable: antenna, levels, faults, record``.
 
 The whole sign-off of release 1.2.1, ``signoff run
 signoff/isq_compact_fix.toml --record`` on the build of run 29 in a run of
@@ -235,6 +244,8 @@ release 1.0.1's):
    figures: bench_issue_per_kcycle=4000 bench_issue_latency_cycles=5 synth_cells=57238 die_area_um2=24427 core_area_um2=23067 cell_area_um2=10088 wire_length_um=7.3828e+05 power_mw=46.387 period_ns=1.066 setup_slack_ns=0.012618 hold_slack_ns=0.005061
    SIGNOFF PARTIAL isq_7500_fix (not signed off): 24 passed; not run: mutants, antenna, ir, clocks, sdc, constrained, exceptions, levels, faults, record
 
-Not run in this run: the constraint audit of releases 1.1.1 to 1.3.1, any
-whole sign-off from a clean checkout, and the release bars, which allow
-nothing open.
+Release 1.1.1's audit alone (``--only sdc,constrained,exceptions,clocks``)
+started at 23:27 and had given no result after 114 minutes, when it was
+stopped for the landing. Not run in this run: the constraint audit of
+releases 1.1.1 and 1.3.1 to a verdict, their whole sign-offs, any sign-off
+from a clean checkout, and the release bars, which allow nothing open.

@@ -307,7 +307,7 @@ the latest run are in signoff.csv.
      - as released
    * - :doc:`29-ageout-fix`
      - 80a9a2d
-     - age-out fix of releases 1.0 to 1.3 in a patched copy, laid out by each release's own targets; the throttle on release 1.2.1 missed setup by 163.3 ps until the ECO stage's gate passes; own checks passed; partial sign-offs, three runs killed when memory ran out; figures of release 1.0.1 (1.1.1: +12.6/+5.1 ps, 1.2.1: +48.6/+6.6, 1.3.1: +47.8/+6.6)
+     - age-out fix of releases 1.0 to 1.3 in a patched copy, laid out by each release's own targets; the throttle on release 1.2.1 missed setup by 163.3 ps until the ECO stage's gate passes; own checks passed; whole sign-offs with --record of releases 1.0.1 and 1.2.1 gave SIGNOFF OPEN (29 passed, IR open), partial ones of 1.1.1 and 1.3.1 passed every check they ran, three runs killed when memory ran out; figures of release 1.0.1 (1.1.1: +12.6/+5.1 ps, 1.2.1: +48.6/+6.6, 1.3.1: +47.8/+6.6)
      - +74.5
      - 0.0
      - +5.0

@@ -85,3 +85,17 @@ isq_compact_lp,setup_slack_ns,0.049683
 isq_compact_lp,synth_cells,58181
 isq_compact_lp,timed_endpoints,37910
 isq_compact_lp,wire_length_um,720385
+isq_fix,bench_issue_latency_cycles,5
+isq_fix,bench_issue_per_kcycle,4000
+isq_fix,cell_area_um2,10088.4
+isq_fix,core_area_um2,23067.3
+isq_fix,die_area_um2,24426.9
+isq_fix,excepted_endpoints,0
+isq_fix,exceptions,2
+isq_fix,hold_slack_ns,0.005034
+isq_fix,period_ns,1.176
+isq_fix,power_mw,42.0445
+isq_fix,setup_slack_ns,0.074485
+isq_fix,synth_cells,57238
+isq_fix,timed_endpoints,37694
+isq_fix,wire_length_um,736934

@@ -81,7 +81,7 @@ give each later level's full table.
 | `isq_compact` | 1.2 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +58.4 ps | +12.3 ps | 42.3 mW | released; not signed off at the edge feed | [17](runs/17-compact-whole-signoff.rst), [18](runs/18-compact-release.rst) | 634b45a |
 | `isq_compact_eco` | 1.3 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +58.5 ps | +12.3 ps | 42.38 mW | released; not signed off at the edge feed | [20](runs/20-throttle-signoff.rst), [21](runs/21-throttle-release.rst) | ddc8c42 |
 | `isq_compact_lp` | 1.4 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +49.7 ps | +4.7 ps | 40.08 mW | signed off, released | [26](runs/26-edge-feed-signoff.rst), [27](runs/27-release-1.4.rst) | 085afc3 |
-| `isq_fix` | 1.0.1 | 850 MHz (1176 ps) | as release 1.0 | +74.5 ps | +5.0 ps | 42.0 mW | not signed off: IR | [29](runs/29-ageout-fix.rst) | 80a9a2d |
+| `isq_fix` | 1.0.1 | 850 MHz (1176 ps) | as release 1.0 | +74.5 ps | +5.0 ps | 42.0 mW | SIGNOFF OPEN: IR; not signed off | [29](runs/29-ageout-fix.rst) | 80a9a2d |
 | `isq_7500_fix` | 1.1.1 | 937.5 MHz (1066 ps) | as release 1.0 | +12.6 ps | +5.1 ps | 46.4 mW | not signed off: IR; partial | [29](runs/29-ageout-fix.rst) | 80a9a2d |
 | `isq_compact_fix` | 1.2.1 | 850 MHz (1176 ps) | as release 1.2 | +48.6 ps | +6.6 ps | 41.8 mW | SIGNOFF OPEN: IR; not signed off | [29](runs/29-ageout-fix.rst) | 80a9a2d |
 | `isq_compact_eco_fix` | 1.3.1 | 850 MHz (1176 ps) | as release 1.2 | +47.8 ps | +6.6 ps | 41.9 mW | not signed off: IR; partial | [29](runs/29-ageout-fix.rst) | 80a9a2d |
@@ -96,7 +96,11 @@ chip's grid can meet them, they drop 9.4% to 12.7% against the limit of 3%
 checkout's configuration, and no grid change was made to them; the
 [release notes](doc/release_notes.rst) give each level's figure. Releases
 1.0.1 to 1.3.1 apply the age-out limit as the interface states and replace
-releases 1.0 to 1.3 in their slots. Their layouts, own checks and age-out test passed, and so did every sign-off check that reported, apart from the IR drop (run 29); no whole sign-off of them has given a verdict yet. Release 1.4 is signed off:
+releases 1.0 to 1.3 in their slots. Their layouts, own checks and age-out
+test passed (run 29). Release 1.2.1's whole sign-off gave SIGNOFF OPEN, only
+the IR drop open. Release 1.0.1's, with `--record`, gave the same. Releases 1.1.1 and 1.3.1 have had partial
+sign-offs, in which every check that ran passed but the IR drop; their whole
+sign-offs are still to be run. Release 1.4 is signed off:
 run 26, one `make signoff-compact-lp SIGNOFF_FLAGS=--record` from a clean
 checkout of commit 085afc3, gave SIGNOFF PASS with every own check passing,
 with the static IR drop at 2.48% on both rails fed at its edges, and its
