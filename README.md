@@ -98,9 +98,10 @@ checkout's configuration, and no grid change was made to them; the
 1.0.1 to 1.3.1 apply the age-out limit as the interface states and replace
 releases 1.0 to 1.3 in their slots. Their layouts, own checks and age-out
 test passed (run 29). Release 1.2.1's whole sign-off gave SIGNOFF OPEN, only
-the IR drop open. Release 1.0.1's, with `--record`, gave the same. Releases 1.1.1 and 1.3.1 have had partial
-sign-offs, in which every check that ran passed but the IR drop; their whole
-sign-offs are still to be run. Release 1.4 is signed off:
+the IR drop open, and so did release 1.0.1's. Releases 1.1.1 and 1.3.1 have
+had partial sign-offs only, in which every check that ran passed (release
+1.1.1's constraint audit gave no result in 114 minutes and was stopped);
+their whole sign-offs are still to be run. Release 1.4 is signed off:
 run 26, one `make signoff-compact-lp SIGNOFF_FLAGS=--record` from a clean
 checkout of commit 085afc3, gave SIGNOFF PASS with every own check passing,
 with the static IR drop at 2.48% on both rails fed at its edges, and its
