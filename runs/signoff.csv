@@ -27,6 +27,20 @@ isq_7500,setup_slack_ns,0.015346
 isq_7500,synth_cells,57296
 isq_7500,timed_endpoints,37710
 isq_7500,wire_length_um,733786
+isq_7500_fix,bench_issue_latency_cycles,5
+isq_7500_fix,bench_issue_per_kcycle,4000
+isq_7500_fix,cell_area_um2,10088
+isq_7500_fix,core_area_um2,23067.3
+isq_7500_fix,die_area_um2,24426.9
+isq_7500_fix,excepted_endpoints,0
+isq_7500_fix,exceptions,2
+isq_7500_fix,hold_slack_ns,0.005061
+isq_7500_fix,period_ns,1.066
+isq_7500_fix,power_mw,46.3872
+isq_7500_fix,setup_slack_ns,0.012618
+isq_7500_fix,synth_cells,57238
+isq_7500_fix,timed_endpoints,37694
+isq_7500_fix,wire_length_um,738280
 isq_compact,bench_issue_latency_cycles,5
 isq_compact,bench_issue_per_kcycle,4000
 isq_compact,cell_area_um2,10348.8
