@@ -70,6 +70,21 @@ isq_compact_eco,setup_slack_ns,0.058483
 isq_compact_eco,synth_cells,57511
 isq_compact_eco,timed_endpoints,37726
 isq_compact_eco,wire_length_um,691956
+isq_compact_eco_fix,bench_issue_latency_cycles,5
+isq_compact_eco_fix,bench_issue_per_kcycle,4000
+isq_compact_eco_fix,bench_throttle_groups_per_kcycle,250
+isq_compact_eco_fix,cell_area_um2,10169
+isq_compact_eco_fix,core_area_um2,18440.8
+isq_compact_eco_fix,die_area_um2,19658.5
+isq_compact_eco_fix,excepted_endpoints,0
+isq_compact_eco_fix,exceptions,2
+isq_compact_eco_fix,hold_slack_ns,0.006607
+isq_compact_eco_fix,period_ns,1.176
+isq_compact_eco_fix,power_mw,41.8682
+isq_compact_eco_fix,setup_slack_ns,0.047832
+isq_compact_eco_fix,synth_cells,56653
+isq_compact_eco_fix,timed_endpoints,37710
+isq_compact_eco_fix,wire_length_um,705725
 isq_compact_fix,bench_issue_latency_cycles,5
 isq_compact_fix,bench_issue_per_kcycle,4000
 isq_compact_fix,cell_area_um2,10169
