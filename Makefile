@@ -1144,14 +1144,16 @@ selftest-ageout-$(FIX):
 # Sign-off of one level of the fix: $(1) level, $(2) suffix of the release's
 # targets, $(3) the release's final folder in the copy, $(4) the layout at
 # which its frozen check starts
-FIX_SIGNOFF_COMMON := $(MACRO_POWER_VIEWS) check-ageout-$(FIX) selftest-ageout-$(FIX)
+# Build this tree's stack as well, which the configurations read. Release
+# 1.3.1's chain is built in the copy alone and does not need it.
+FIX_SIGNOFF_COMMON := $(STACK_LEF) $(MACRO_POWER_VIEWS) check-ageout-$(FIX) selftest-ageout-$(FIX)
 
 define fix_signoff
 signoff-$(1): layout-checks-$(1) views-$(1) check-feed-points-$(1) timing-ageout-$(1) $(FIX_SIGNOFF_COMMON) \
 	$(FIX_TREE)/$(3)/final.def $(FIX_TREE)/$(3)/final.gds $(4)
 	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/full-$(1) $(SIGNOFF_FLAGS)
 
-signoff-slack-$(1): $(FIX_TREE)/$(3)/final.def $(FIX_TREE)/$(3)/final.gds $(MACRO_POWER_VIEWS)
+signoff-slack-$(1): $(FIX_TREE)/$(3)/final.def $(FIX_TREE)/$(3)/final.gds $(STACK_LEF) $(MACRO_POWER_VIEWS)
 	signoff run signoff/$(1).toml -j $(THREADS) --only slack,electrical --out $(BUILD)/signoff/slack-$(1)
 endef
 
