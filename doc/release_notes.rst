@@ -890,14 +890,11 @@ Targets and results
 The picture shows release 1.3.1's nets routed again and used spares, which
 follow the lanes' registers along the west edge (run 29).
 
-Figures are from run 29, on the four levels built in ``build/fix`` from
-commit 80a9a2d's sources. Release 1.2.1's whole sign-off gave SIGNOFF OPEN,
-every check passing but the listed IR drop. Release 1.0.1's whole sign-off
-with ``--record`` gave SIGNOFF OPEN in the same way. Releases 1.1.1 and 1.3.1 had
-partial sign-offs only: every check of release 1.3.1 but the three of the
-constraint audit (``sdc``, ``constrained`` and ``exceptions``) passed, and
-every check of release 1.1.1 but those and ``clocks``. Release 1.1.1's constraint audit
-had not ended after two hours and was stopped. Setup slack
+Figures are from runs 29 and 30, on the four levels built in ``build/fix``
+from commit 80a9a2d's sources, which a clean clone rebuilt byte for byte
+(run 30). The whole sign-off of each level, with ``--record``, gave SIGNOFF
+OPEN, every check passing but the listed IR drop, and release 1.3.1's whole
+sign-off from the clean clone gave the same verdict and figures. Setup slack
 is in mode func at SS and hold slack at FF, from sign-off on the extracted
 layout. The age-out compare's paths are the flow's own timing at SS (``make
 timing-ageout-LEVEL``).
@@ -982,5 +979,4 @@ passes of the throttle's ECO stage, takes none in release 1.3's settings,
 whose final DEF was rebuilt byte for byte (097be0e4...). The four levels are
 not signed off, since each misses the IR limit, which stands in
 ``signoff/pending``. Their release bars, which allow nothing open, were not
-run, and none of them is declared. The whole sign-offs of releases 1.1.1
-and 1.3.1 are still to be run.
+run, and none of them is declared.

@@ -315,3 +315,13 @@ the latest run are in signoff.csv.
      - 0 (52 windows)
      - see the record
      - see the record
+   * - :doc:`30-fix-whole-signoffs`
+     - f8e1911
+     - whole sign-offs with --record of releases 1.1.1 (143 min, audit 128 min) and 1.3.1 (57 min) on run 29's layouts: SIGNOFF OPEN, 29 passed, IR open as listed; the four fixed levels rebuilt byte for byte from a clean clone, whose make signoff-isq_compact_eco_fix gave SIGNOFF OPEN again with every recorded figure equal once the stack LEF was its prerequisite; figures of release 1.1.1 (1.3.1: +47.8/+6.6 ps)
+     - +12.6
+     - 0.0
+     - +5.1
+     - 0
+     - 0 (52 windows)
+     - see run 29
+     - 10,088

@@ -67,11 +67,11 @@ Setup slack is in mode func at SS and hold slack at FF, both from sign-off on
 the extracted layout. Power is the block's power in sign-off's IR drop check,
 and it is an estimate because the macro powers are. The first run of a row is
 the level's whole sign-off and the second its release bars, and the commit is
-the clean checkout of the first. Releases 1.0.1 to 1.3.1 were built from the
-commit named, not from a clean checkout, and run 29 says which of their
-checks ran. Releases 1.0 to 1.3 signed off with the IR
-feed of their time; fed at their supply pins they miss the IR limit, as do
-their age-out fixes (see below). The [release notes](doc/release_notes.rst)
+the clean checkout of the first. Releases 1.0.1 to 1.3.1 were signed off on
+builds of the sources of the commit named (runs 29 and 30), and a clean
+clone rebuilt all four layouts byte for byte (run 30). Releases 1.0 to 1.3
+signed off with the IR feed of their time; fed at their supply pins they miss
+the IR limit, as do their age-out fixes (see below). The [release notes](doc/release_notes.rst)
 give each later level's full table.
 
 | Level | Release | Clock | Die | Setup slack | Hold slack | Power | Verdict | Run | Commit |
@@ -82,9 +82,9 @@ give each later level's full table.
 | `isq_compact_eco` | 1.3 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +58.5 ps | +12.3 ps | 42.38 mW | released; not signed off at the edge feed | [20](runs/20-throttle-signoff.rst), [21](runs/21-throttle-release.rst) | ddc8c42 |
 | `isq_compact_lp` | 1.4 | 850 MHz (1176 ps) | 114.480 x 171.720 um (19,658 um2) | +49.7 ps | +4.7 ps | 40.08 mW | signed off, released | [26](runs/26-edge-feed-signoff.rst), [27](runs/27-release-1.4.rst) | 085afc3 |
 | `isq_fix` | 1.0.1 | 850 MHz (1176 ps) | as release 1.0 | +74.5 ps | +5.0 ps | 42.0 mW | SIGNOFF OPEN: IR; not signed off | [29](runs/29-ageout-fix.rst) | 80a9a2d |
-| `isq_7500_fix` | 1.1.1 | 937.5 MHz (1066 ps) | as release 1.0 | +12.6 ps | +5.1 ps | 46.4 mW | not signed off: IR; partial | [29](runs/29-ageout-fix.rst) | 80a9a2d |
+| `isq_7500_fix` | 1.1.1 | 937.5 MHz (1066 ps) | as release 1.0 | +12.6 ps | +5.1 ps | 46.4 mW | SIGNOFF OPEN: IR; not signed off | [29](runs/29-ageout-fix.rst), [30](runs/30-fix-whole-signoffs.rst) | 80a9a2d |
 | `isq_compact_fix` | 1.2.1 | 850 MHz (1176 ps) | as release 1.2 | +48.6 ps | +6.6 ps | 41.8 mW | SIGNOFF OPEN: IR; not signed off | [29](runs/29-ageout-fix.rst) | 80a9a2d |
-| `isq_compact_eco_fix` | 1.3.1 | 850 MHz (1176 ps) | as release 1.2 | +47.8 ps | +6.6 ps | 41.9 mW | not signed off: IR; partial | [29](runs/29-ageout-fix.rst) | 80a9a2d |
+| `isq_compact_eco_fix` | 1.3.1 | 850 MHz (1176 ps) | as release 1.2 | +47.8 ps | +6.6 ps | 41.9 mW | SIGNOFF OPEN: IR; not signed off | [29](runs/29-ageout-fix.rst), [30](runs/30-fix-whole-signoffs.rst) | 80a9a2d |
 
 ## Open items and known limits
 
@@ -92,31 +92,32 @@ give each later level's full table.
 their age-out fixes, releases 1.0.1 to 1.3.1, which all keep release 1.0's
 grid: fed only at the ends of their supply pins, the M7 straps, where the
 chip's grid can meet them, they drop 9.4% to 12.7% against the limit of 3%
-(runs 28 and 29). So **releases 1.0 to 1.3.1 are not signed off** under this
+(runs 28 to 30). So **releases 1.0 to 1.3.1 are not signed off** under this
 checkout's configuration, and no grid change was made to them; the
 [release notes](doc/release_notes.rst) give each level's figure. Releases
 1.0.1 to 1.3.1 apply the age-out limit as the interface states and replace
 releases 1.0 to 1.3 in their slots. Their layouts, own checks and age-out
-test passed (run 29). Release 1.2.1's whole sign-off gave SIGNOFF OPEN, only
-the IR drop open, and so did release 1.0.1's. Releases 1.1.1 and 1.3.1 have
-had partial sign-offs only, in which every check that ran passed (release
-1.1.1's constraint audit gave no result in 114 minutes and was stopped);
-their whole sign-offs are still to be run. Release 1.4 is signed off:
-run 26, one `make signoff-compact-lp SIGNOFF_FLAGS=--record` from a clean
+test passed (run 29), and the whole sign-off of each, with `--record`, gave
+SIGNOFF OPEN with only the IR drop open (runs 29 and 30). Release 1.4 is
+signed off: run 26, one `make signoff-compact-lp SIGNOFF_FLAGS=--record` from a clean
 checkout of commit 085afc3, gave SIGNOFF PASS with every own check passing,
 with the static IR drop at 2.48% on both rails fed at its edges, and its
 release bars passed on that build (run 27), so release 1.4 is declared. The
-figures of this README are those of runs 26 and 27 (commit 085afc3), of run
-29 for releases 1.0.1 to 1.3.1 (the sources of commit 80a9a2d) and, for releases 1.0 to 1.3,
-of their own runs and run 28.
+figures of this README are those of runs 26 and 27 (commit 085afc3), of runs
+29 and 30 for releases 1.0.1 to 1.3.1 (the sources of commit 80a9a2d) and,
+for releases 1.0 to 1.3, of their own runs and run 28.
 These limits remain:
 
 * Releases 1.0.1 to 1.3.1 read 5.0 to 6.6 ps of hold slack at the fast
   corner (releases 1.0 to 1.3: 7.0 to 12.3 ps), since their releases' ECO
-  stage repairs hold after routing only below 2 ps, and release 1.1.1 has +12.6 ps of setup slack,
-  +8.3 ps on the age-out compare's paths at the flow's extraction. Their
-  whole sign-offs from a clean checkout, the constraint audit of releases
-  1.1.1 to 1.3.1 and their release bars have not been run (run 29).
+  stage repairs hold after routing only below 2 ps, and release 1.1.1 has
+  +12.6 ps of setup slack, +8.3 ps on the age-out compare's paths at the
+  flow's extraction. Their whole sign-offs ran on builds in the working
+  tree. A clean clone rebuilt their four layouts byte for byte, and its
+  `make signoff-isq_compact_eco_fix` (commit 87c025d) gave release 1.3.1's
+  SIGNOFF OPEN again with every recorded figure equal; releases 1.0.1 to
+  1.2.1 have had no sign-off from a clean checkout. Their release bars,
+  which allow nothing open, have not been run (run 30).
 
 * Release 1.4's hold slack at the fast corner is +4.7 ps (release 1.3:
   +12.3 ps) after the ECO stage repaired it to 8 ps by the flow's own
@@ -133,9 +134,10 @@ These limits remain:
   estimates, and the power estimates by which the level's settings were
   judged overstate the logic (27.76 mW for release 1.3's cells, against
   sign-off's 24.41 mW), so only their differences were used.
-* Grade 7500's constraint audit takes about four hours a mode (run 14); its
-  patience is now 24. The compact outline's takes about two (runs 17, 18),
-  and the later levels' about 2.5.
+* Grade 7500's constraint audit took about four hours a mode with a second
+  sign-off beside it (run 14) and 128 minutes for release 1.1.1 (run 30); its
+  patience is 24. The compact outline's took about two hours (runs 17, 18),
+  the later levels' about 2.5, and release 1.3.1's 57 minutes (run 30).
 * The metal revision's patch is 78 spares (84 in release 1.3.1), against the
   plan's estimate of about 50: the lane flops have only an inverted output, and a mapping onto
   NAND2, NOR2 and inverters needs the true value of most of them. The ECO
