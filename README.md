@@ -67,8 +67,8 @@ Setup slack is in mode func at SS and hold slack at FF, both from sign-off on
 the extracted layout. Power is the block's power in sign-off's IR drop check,
 and it is an estimate because the macro powers are. The first run of a row is
 the level's whole sign-off and the second its release bars, and the commit is
-the clean checkout of the first. Releases 1.0.1 to 1.3.1 were signed off on
-builds of the sources of the commit named (runs 29 and 30), and a clean
+the clean checkout of the first. Releases 1.0.1 to 1.3.1 had their sign-off runs
+on builds of the sources of the commit named (runs 29 and 30), and a clean
 clone rebuilt all four layouts byte for byte (run 30). Releases 1.0 to 1.3
 signed off with the IR feed of their time; fed at their supply pins they miss
 the IR limit, as do their age-out fixes (see below). The [release notes](doc/release_notes.rst)
