@@ -386,12 +386,13 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The limit of 3% of the supply on each rail covers your grid and the block
-together, since their drops add. Your grid has no layer above M7, so it can meet the block's straps only at the
-block's edges: continue your M7 straps into the block's M7 straps at the
-north and south edges, and your M6 straps into its M6 straps at the east and
-west edges. The block's sign-off feeds each net at one point on every outer
-end of its M6 and M7 straps (the files in ``signoff/feed/``) and nowhere else,
-and measures the drop from those points to the cells.
+together, since their drops add. Your grid has no layer above M7, so it can
+meet the block only at its supply pins, where they reach the block's edges:
+continue your M7 straps into the block's M7 pins at the north and south edges
+and, where the block has M6 pins (release 1.4), your M6 straps into them at
+the east and west edges. The block's sign-off feeds each net at one point on
+every outer end of its supply pins' straps (the files in ``signoff/feed/``)
+and nowhere else, and measures the drop from those points to the cells.
 
 Release 1.4's grid is sized for that feed. Its M6 and M7 straps reach the
 die's edges and are its supply pins, and its drop is given in its section
