@@ -1145,7 +1145,7 @@ selftest-ageout-$(FIX):
 # targets, $(3) the release's final folder in the copy, $(4) the layout at
 # which its frozen check starts
 # Build this tree's stack as well, which the configurations read. Release
-# 1.3.1's chain is built in the copy alone and does not need it.
+# 1.3.1's layouts are built in the copy alone, so nothing else builds it.
 FIX_SIGNOFF_COMMON := $(STACK_LEF) $(MACRO_POWER_VIEWS) check-ageout-$(FIX) selftest-ageout-$(FIX)
 
 define fix_signoff
